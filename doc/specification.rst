@@ -1,0 +1,668 @@
+Lancetfish-PPP specification
+============================
+
+Lancetfish-PPP is the error-event parity post-processor of one actuator's read
+channel. It takes four detected bits and their four equalized samples every
+cycle of ``clk_core`` (1.0 GHz), finds the most likely dominant error event in
+each 256-bit codeword whose 4-bit cyclic parity fails, flips that event's bits
+and hands the corrected bits, samples and residuals to the LDPC front end,
+exactly 88 cycles after they arrived. A byte-wide register ring on ``clk_ring``
+(100 MHz) programs the coefficients and reads the counters. The drive SoC
+carries two instances, one per actuator, on one ring.
+
+This document fixes the function bit-exactly. The Python reference model
+(``model/ppp_model.py``) follows it, and the testbench compares the RTL against
+the model. Ports and registers are listed in the interface description
+(*Lancetfish-PPP interface*). The block is hardened flat in ASAP7 with the
+top module ``lancetfish_ppp``.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module, sign-off level
+     - ``lancetfish_ppp``
+   * - Core clock, period
+     - ``clk_core``, 1.0 ns
+   * - Ring clock, period
+     - ``clk_ring``, 10 ns, asynchronous to ``clk_core``
+   * - Resets
+     - ``rst_core_n``, ``rst_ring_n``, active low, asynchronous at the pins
+   * - Modes
+     - ``func`` (functional), ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` = 1)
+   * - Event types
+     - ``NUM_EVENTS`` = 8 (parameter, legal range 6 to 10)
+   * - Lanes per beat
+     - 4
+   * - Beats per codeword
+     - 64 (256 bits)
+   * - Latency
+     - 88 ``clk_core`` cycles, fixed
+   * - Buffer
+     - four ``fakeregfile_64x64`` (1R1W, 64 words of 64 bits)
+
+Data path
+---------
+
+Beats and streams
+~~~~~~~~~~~~~~~~~
+
+A beat is the content of the ``det_`` ports in one cycle with ``det_valid``
+high. It holds four bits ``a`` (``det_bits[j]``) and four samples ``y``
+(``det_samples[8j+7:8j]``, two's complement) for lanes ``j`` = 0 to 3. Lane 0
+is first in time. Within a codeword, beat ``b`` lane ``j`` is bit position
+``k = 4b + j``.
+
+A beat is *accepted* when it belongs to a codeword (see *Framing*). All
+arithmetic below runs on the accepted stream, which has one slot per cycle.
+A cycle without an accepted beat (``det_valid`` low, or a dropped beat) is a
+gap, and every value taken from a gap slot is 0. Values that look back or
+ahead therefore come from the accepted beats in the adjacent cycles, whatever
+codeword they belong to and however long it turns out to be. This is what the
+channel does, because intersymbol interference does not see framing. It also
+makes the look-ahead decidable in time: a codeword's last positions need the
+next two beats long before the length of the next codeword is known.
+
+The detected bit enters the arithmetic as ``x = 2a - 1`` (+1 or -1), and as
+``x = 0`` in a gap slot.
+
+Residual
+~~~~~~~~
+
+.. code-block:: none
+
+   yhat[k] = g0 x[k] + g1 x[k-1] + g2 x[k-2] + g3 x[k-3] + g4 x[k-4]
+   r[k]    = sat7(y[k] - yhat[k])
+
+The target taps ``g0`` to ``g4`` are 6-bit signed (-32 to 31). ``y - yhat``
+lies in -288 to 288, and ``sat7`` clamps it to -64 to 63. Both limits are
+reached with full-scale samples.
+
+Whitening
+~~~~~~~~~
+
+.. code-block:: none
+
+   w[k] = sat8(floor((f0 r[k] + f1 r[k-1] + f2 r[k-2]) / 16))
+
+The taps ``f0`` to ``f2`` are 6-bit signed. The sum lies in -6,048 to 6,144,
+so the quotient lies in -378 to 384, and ``sat8`` clamps it to -128 to 127.
+Both limits are reachable. The floor is an arithmetic shift right by 4.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   z[k] = floor((h0 w[k] + h1 w[k+1] + ... + h6 w[k+6]) / 64)
+
+The taps ``h0`` to ``h6`` are 8-bit signed. Each product lies in -16,256 to
+16,384, so the sum lies in -113,792 to 114,688 and ``z`` in -1,778 to 1,792.
+``z`` is a 12-bit signed value with no saturation, because no input can leave
+that range. The look-ahead reaches six positions, which is two beats.
+
+Event table
+~~~~~~~~~~~
+
+An event is a pattern ``p`` of length ``L`` with entries +1, -1 and 0, the
+first +1. ``NUM_EVENTS`` takes the first entries of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Pattern
+     - L
+     - Flipped offsets
+     - Syndrome constant ``c``
+   * - 0
+     - ``+``
+     - 1
+     - 0
+     - 0x1
+   * - 1
+     - ``+-``
+     - 2
+     - 0, 1
+     - 0x8
+   * - 2
+     - ``+-+``
+     - 3
+     - 0, 1, 2
+     - 0x5
+   * - 3
+     - ``+-+-``
+     - 4
+     - 0 to 3
+     - 0xA
+   * - 4
+     - ``+-+-+``
+     - 5
+     - 0 to 4
+     - 0x4
+   * - 5
+     - ``+-+-+-``
+     - 6
+     - 0 to 5
+     - 0x3
+   * - 6
+     - ``+-0+-``
+     - 5
+     - 0, 1, 3, 4
+     - 0x9
+   * - 7
+     - ``+-+-+-+``
+     - 7
+     - 0 to 6
+     - 0x9
+   * - 8
+     - ``+0+``
+     - 3
+     - 0, 2
+     - 0xC
+   * - 9
+     - ``+-+0+-+``
+     - 7
+     - 0, 1, 2, 4, 5, 6
+     - 0x6
+
+Events 6 and 7 have the same syndrome constant, so they have the same syndrome
+at every position and always compete in one bin.
+
+Correlators
+~~~~~~~~~~~
+
+For each enabled event ``e`` and each position ``k`` of a codeword:
+
+.. code-block:: none
+
+   s     = -x[k]
+   valid = (k + L - 1 <= 255) and x[k+i] = -s p[i] for every i with p[i] != 0
+   c     = s (p0 z[k] + p1 z[k+1] + ... + p(L-1) z[k+L-1])
+   m     = max(c - E[e], -32768)
+
+``E[e]`` is a 15-bit unsigned energy offset. The sum of at most seven ``z``
+values lies within plus or minus 12,544, so ``c - E`` lies in -45,311 to
+12,544. The metric ``m`` is 16-bit signed. Its lower saturation is reached
+(for example ``c`` = -2 with ``E`` = 32,767), and the upper one can never be,
+so it is left out. A valid candidate only uses positions of its own codeword.
+A disabled event gives no candidate.
+
+Syndromes
+~~~~~~~~~
+
+The parity polynomial is ``g(x) = x^4 + x + 1``, and ``alpha`` is ``x`` modulo
+``g``. Bit ``n`` of a 4-bit syndrome is the coefficient of ``x^n``. Codeword
+bit ``k`` is the coefficient of ``x^(255-k)``, so the block syndrome is
+
+.. code-block:: none
+
+   S = sum over k of a[k] alpha^(255-k)     (modulo g, over GF(2))
+
+A candidate's syndrome is the syndrome of its flipped bits:
+
+.. code-block:: none
+
+   syn(e, k) = sum over i with p[i] != 0 of alpha^(255-k-i) = alpha^u c[e],  u = (255 - k) mod 15
+
+``alpha`` has order 15 and 255 is a multiple of 15, so ``u = (-k) mod 15``.
+Every event has a nonzero syndrome at every position, and the four positions
+of one beat give four different syndromes for each event.
+
+Ranking
+~~~~~~~
+
+There is one bin for each nonzero syndrome value, 1 to 15. Bin ``sigma``
+keeps the best valid candidate of the codeword whose syndrome is ``sigma``.
+A higher ``m`` wins. Ties go to the lower position ``k``, then to the lower
+event index.
+
+Decision and correction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Decisions are made only for complete codewords (64 beats). At the end of the
+codeword the block syndrome ``S`` is known, and the codeword is corrected if
+all of these hold:
+
+* ``S`` is not 0,
+* bin ``S`` holds a candidate,
+* that candidate's ``m`` is greater than the threshold ``T`` (16-bit signed),
+* correction is enabled (``CONTROL.correct_en``).
+
+Correction flips bit ``k + i`` for every ``i`` with ``p[i] != 0`` of the
+chosen candidate. All other bits pass unchanged, and so do all samples.
+
+Output residuals
+~~~~~~~~~~~~~~~~
+
+The output residual of every position is the residual of the corrected
+stream:
+
+.. code-block:: none
+
+   r_out[k] = sat7(y[k] - (g0 xc[k] + g1 xc[k-1] + ... + g4 xc[k-4]))
+
+where ``xc`` is the corrected stream with the same gap rule as above. Outside
+a correction's window this equals the stored input-side residual, so the
+hardware recomputes only positions ``k`` to ``k + L + 3`` of a corrected event
+and takes the stored residual elsewhere. The window may run into the first
+four positions of the next codeword when that codeword follows without a gap.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+A position is processed with the coefficient set of the codeword that it
+belongs to, in every stage. So ``w`` of the next codeword's first positions,
+used by the look-ahead of the current codeword, was made with the next
+codeword's ``g`` and ``f``, while ``h`` is the current codeword's.
+
+Framing and error cases
+-----------------------
+
+A codeword starts with an accepted beat that has ``det_start`` high. Beats
+without ``det_start`` are appended while the codeword is open, and the 64th
+beat completes it. ``det_start`` is ignored while ``det_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Handling
+   * - ``det_start`` while a codeword is open (before its 64th beat)
+     - The open codeword is closed as short, and the beat starts a new codeword.
+   * - ``det_valid`` low while a codeword is open
+     - The open codeword is closed as short.
+   * - Valid beat without ``det_start`` while no codeword is open
+     - The beat is dropped. It produces no output beat and counts as a gap.
+   * - ``det_start`` on consecutive beats
+     - Each beat is a short codeword of one beat, except the last, which starts a new codeword.
+
+A short codeword has 1 to 63 beats. Its beats pass at the same latency with
+their bits unchanged and their input-side residuals, and it is never decided.
+Every dropped beat, short codeword, complete codeword, correction and
+uncorrectable codeword is counted (see the register map).
+
+Status
+~~~~~~
+
+``out_status`` is valid with ``out_start`` and 0 in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 3:0
+     - ``syndrome``
+     - block syndrome ``S`` of a complete codeword, 0 for a short one
+   * - 4
+     - ``corrected``
+     - an event was corrected
+   * - 5
+     - ``uncorrectable``
+     - complete codeword with ``S`` not 0 that was not corrected
+   * - 6
+     - ``short``
+     - the codeword has fewer than 64 beats
+   * - 7
+     - ``dropped``
+     - at least one beat was dropped since the previous codeword started
+
+Latency and pipeline
+--------------------
+
+Every accepted beat on the ``det_`` ports in cycle ``t`` is on the ``out_``
+ports in cycle ``t + 88``. ``out_valid`` is therefore the accepted stream
+delayed by 88 cycles, and ``out_start`` marks the first beat of each codeword,
+short ones included. The latency does not depend on traffic, configuration or
+corrections.
+
+Stage numbers count the cycle in which a register holds beat ``b`` of a
+codeword, with beat ``b`` on the ports in cycle ``b``. The decision of a
+codeword depends on its last beat (``b`` = 63), so the last column gives the
+cycle after the codeword's first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Cycles
+     - Last beat done (cycle)
+   * - 1
+     - input register, apply tag
+     - 1
+     - 64
+   * - 2 to 3
+     - framing (stage 2), residual
+     - 2
+     - 66
+   * - 4 to 5
+     - whitening
+     - 2
+     - 68
+   * - 6 to 9
+     - matched filter, waiting 2 beats for look-ahead, then 2 cycles
+     - 4
+     - 72
+   * - 10 to 13
+     - correlators, waiting 2 beats for look-ahead, then 2 cycles
+     - 4
+     - 76
+   * - 14
+     - candidate syndrome and crossbar
+     - 1
+     - 77
+   * - 15 to 16
+     - per-bin selection tree
+     - 2
+     - 79
+   * - 17
+     - compare and keep (bins)
+     - 1
+     - 80
+   * - 18 to 19
+     - bin ``S`` select, threshold, descriptor
+     - 2
+     - 82
+   * - 20 to 21
+     - reserve (descriptor delay)
+     - 2
+     - 84
+   * - 84 to 88
+     - SRAM read data, read select, correction, residual update (2 cycles), output register
+     - 5
+     - beat 0 out in cycle 88
+
+The descriptor of a codeword is delivered to the correction stage in exactly
+the cycle in which that codeword's beat 0 leaves the SRAM (stage 84 of beat
+0, cycle 84 after it arrived). A beat 0 that finds no descriptor in that cycle
+belongs to a short codeword. The next descriptor can be made while the
+previous codeword's last beats are still being corrected, because the
+correction stage holds each descriptor from its beat 0 to its beat 63.
+
+The matched filter's and the correlators' windows keep shifting for two
+cycles after every accepted beat, with zeros entering, so that the last beats
+before a gap are finished without waiting for the next codeword.
+
+Buffer
+------
+
+The four SRAMs form one circular buffer of 256 entries. Entry ``e`` of SRAM
+``n`` is buffer address ``64 n + e``. Each accepted beat is written at the
+write pointer, which then advances by one, and read exactly the fixed latency
+later, in the same order. An entry holds the four samples (bits 31:0), the
+four detected bits (35:32) and the four input-side residuals (63:36, lane
+``j`` at ``36 + 7j``). The write mask is tied high.
+
+At a codeword start the write pointer skips to the next SRAM's entry 0,
+unless it already stands on an entry 0, when no entry is unread, or when the
+forward distance from the landing entry to the read pointer (the oldest unread
+entry) is at least 80. Otherwise it goes on to the next entry.
+
+Every unread entry is read within 80 cycles of its write, and the writer
+advances at most one entry a cycle, so an entry is never overwritten before it
+is read, whatever the pattern of short codewords. The skip is carried to the
+read side with the codeword's first beat, and the read pointer takes the same
+step there. In normal traffic every codeword fills one SRAM from entry 0. An
+SRAM never reads and writes one entry in the same cycle. Since the read
+pointer can trail the true oldest unread entry across a skipped region, the
+rule only ever errs towards not skipping.
+
+Configuration
+-------------
+
+Registers
+~~~~~~~~~
+
+Every coefficient exists three times: in the shadow set that the ring writes,
+in the pending set, and in one active copy per stage that uses it. The ring
+reads the shadow set. The register map, access rules and reset values are in
+the interface description.
+
+Apply
+~~~~~
+
+A write to ``APPLY`` requests that the shadow set take effect. The request
+waits for the next codeword start (a beat with ``det_valid`` and
+``det_start``). In that cycle the shadow set is copied into the pending set
+and the codeword is tagged. The tag travels with the codeword's first beat,
+and each stage loads its active copy from the pending set when the tag reaches
+it (the residual stage takes the shadow set directly, in the copy cycle). So a
+codeword is processed with exactly one set, and every earlier codeword with
+the previous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Shadow write
+     - ``APPLY`` write
+     - Codeword start
+   * - idle
+     - accepted
+     - to waiting
+     - no effect
+   * - waiting
+     - accepted, and cancels the request (to idle)
+     - stays waiting
+     - copy to pending, tag the codeword, to busy
+   * - busy
+     - refused
+     - refused
+     - no effect
+
+The busy state ends when the tagged beat reaches the last stage that loads a
+copy, the output-side residual update. A shadow write or ``APPLY`` in the same
+cycle as a codeword start that leaves the waiting state is refused. An apply
+without traffic therefore never locks the registers, and a codeword that
+arrives during a rewrite takes either the whole old set or the whole new one.
+
+Register ring
+-------------
+
+Framing
+~~~~~~~
+
+The ring is byte-wide on ``clk_ring`` and passes through both instances. A
+frame is a burst of consecutive bytes with ``ring_in_valid`` high, and frames
+are separated by at least one idle cycle. Every node forwards every byte two
+cycles after it arrives (``ring_out_*`` in cycle ``t + 2`` for ``ring_in_*`` in
+cycle ``t``). ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Inbound
+     - Forwarded by the addressed node
+   * - 0
+     - hop count
+     - hop count minus 1 (every node decrements it)
+   * - 1
+     - command: bits 1:0 = 0 nop, 1 read, 2 write, 3 reserved
+     - unchanged
+   * - 2
+     - register address
+     - unchanged
+   * - 3
+     - write data 7:0
+     - result data 7:0
+   * - 4
+     - write data 15:8
+     - result data 15:8
+   * - 5
+     - ignored
+     - answer status
+   * - 6 on
+     - ignored
+     - unchanged
+
+A node is addressed when byte 0 arrives as 0. After that node the hop count
+reads 255 and no later node matches. A node that has left ring reset ignores
+everything until it has seen an idle cycle, so it never reads a data byte as a
+hop count.
+
+Accesses
+~~~~~~~~
+
+A read or write frame starts an access in the core domain. The access takes
+longer than the frame, so its result is returned by the next frame addressed
+to the node, in bytes 3 and 4, and a nop frame fetches it. One access crosses
+at a time. The answer status byte is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 1:0
+     - ``frame``
+     - 0 accepted (or nop), 1 busy, the previous access is still crossing, 2
+       the core is in reset, 3 reserved command. Only 0 starts an access.
+   * - 3:2
+     - ``result``
+     - of the returned result: 0 done, 1 refused (shadow write or apply while
+       busy), 2 error (the request met a core reset, no access), 3 no result
+   * - 7:4
+     - 0
+     -
+
+The node judges the frame and takes the result to return when byte 3
+arrives, and starts the access when byte 4 arrives. A frame cut before byte 4
+starts nothing. A result is returned once, then the node answers "no result"
+until the next access ends.
+
+Handshake
+~~~~~~~~~
+
+The ring node raises a request with a held word (write flag, address, data).
+The request passes three flip-flops into ``clk_core``. The core's responder
+performs the access, holds the response (result code and data) and raises the
+acknowledge, which passes two flip-flops into ``clk_ring``. The node captures
+the response, drops the request, and the responder drops the acknowledge once
+it sees the request low. The node raises no request while the synchronized
+acknowledge is high. These are the only data crossings. The resets are the
+others: each reset pin has its own synchronizer, and ``rst_core_n`` also
+passes a two-stage synchronizer into ``clk_ring``, so that the node can answer
+"core in reset".
+
+Resets
+------
+
+Both reset pins are asynchronous at the pin. Each passes a synchronizer of
+two flip-flops in its own domain, and the synchronized reset is fanned out
+through a registered tree (two levels). Reset is synchronous everywhere
+behind it. Control and configuration state resets: valid bits, framing, beat
+indices, bin valid bits, descriptor, pointers, counters, all coefficient
+sets, the apply state, the ring node, the handshake and the output control
+(``out_valid``, ``out_start``, ``out_status``, ``ring_out_valid``,
+``ring_out_data``). Datapath registers have no reset, because a valid bit
+qualifies them. The synchronized reset is ORed into the enable of every clock
+gate in front of reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``rst_core_n`` alone
+     - empties the pipeline (no output beat comes from a beat accepted before
+       the reset), clears registers and counters, and ignores ``det_`` inputs
+       until released. The responder keeps a raised acknowledge and its
+       response while the synchronized request is high, and answers a request
+       that it has not seen low since the reset ended with result "error" and
+       no access.
+     - 32 ``clk_core`` cycles (the ring's monitor of the core reset must see it)
+   * - ``rst_ring_n`` alone
+     - drops the frame under way, forwards nothing until an idle cycle, drops
+       the request (the responder then clears its half), loses a result not
+       yet returned
+     - 8 ``clk_ring`` cycles
+   * - both
+     - both effects; each pin must meet its own minimum
+     - both minimums
+
+The core's path is two synchronizer stages and two tree levels, and the
+registers behind clock gates need one more cycle for the enable, so five
+cycles clear it. The minimum of 32 cycles is set by the ring side, whose
+two-stage monitor in ``clk_ring`` must sample the pin low at least once. The
+ring side needs two synchronizer stages, two tree levels and one enable
+cycle, so 8 cycles give margin.
+
+Counting the first rising edge of ``clk_core`` after ``rst_core_n`` rises as
+edge 1, the ``det_`` ports sampled at edges 1 to 4 are ignored, and the beat
+sampled at edge 5 is the first that can be accepted. The ring node likewise
+ignores ``ring_in`` until it samples ``ring_in_valid`` low at an edge after
+its own reset has ended, and the first frame after that is served normally.
+
+Clock gating and scan
+---------------------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_L`` behind the wrapper
+``ppp_clock_gate``, with its test enable on ``scan_en``. Each pipeline stage's
+registers are gated by the stage's valid, the bins included, and the
+configuration copies and counters by their load enables. The enables come
+from registers, so no gate enable is on a long path. At least 85% of the
+flip-flops are behind a gate.
+
+Scan is full and uses the kit's scan flip-flop, swapped in after synthesis.
+There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk_core``
+and ``scan_in[8]`` to ``scan_out[8]`` on ``clk_ring``. No chain mixes clocks,
+and no chain ends on a synchronizer's first stage. The RTL declares the scan
+ports and ties ``scan_out`` low until stitching.
+
+Floorplan and power grid
+------------------------
+
+Sizes
+~~~~~
+
+We planned about 50,000 cells as placed. A scan flip-flop is 0.3645 um2 and
+other cells average about 0.09 um2, so we expect 6,500 to 7,500 um2 of cells
+plus 936 um2 of SRAM (four of 8.36 x 28 um). At 48% starting utilization this
+gives a core of about 16,500 um2, near 182 x 91 um at 2:1. The outline is
+computed by the floorplan script from the synthesized area and is fixed at RTL
+freeze.
+
+Placement
+~~~~~~~~~
+
+Data flows west to east. From the west edge: input registers and framing,
+residual, whitening and matched filter, the correlator array, the ranking bins
+in the middle, then decision, buffer, correction and the output registers at
+the east edge. The four SRAMs stand in the east quarter, two flush with the
+north core edge and two with the south edge, with their pin edges facing west
+to the logic and a channel of at least 10 um in front of each pin edge. The
+ring node, register file and synchronizers sit at the south edge near the
+middle. Pins: ``det_`` and ``clk_core`` on the west edge, ``out_`` on the east
+edge, ``ring_``, ``scan_``, ``clk_ring`` and the resets on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps over the logic and over the SRAMs' M4 rails, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Static IR drop must stay within
+1% of the supply on each rail, fed at the M9 pins, with 2 mW for each SRAM.
+The SoC grid above takes the other 1% of the 2% that the requirements allow.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) a scan flip-flop's clock-to-output
+(about 90 ps) and setup (25 ps), the 30 ps setup uncertainty and the 5%
+derate leave about 800 ps of logic and wire per stage, and about 730 ps into
+a clock gate's enable. Hold uses 8 ps of uncertainty, and the block keeps
+5 ps in hand for the SoC's flat timing. Port budgets: inputs on the west edge
+arrive 400 ps after the clock, outputs on the east edge must be stable 500 ps
+before it, and the ring and scan ports have 4.5 ns each way of their 10 ns.
+``clk_ring`` and ``clk_core`` are asynchronous, and the handshake and resets
+are bounded to 1.0 ns by ``set_max_delay``.
