@@ -1,0 +1,159 @@
+Design review
+=============
+
+The block plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan against the requirements. Each row is a failing case that
+held for the plan, with the fix now in the specification and the bench run
+(``+test=NAME`` of the testbench) or layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Residuals near a codeword start ignored the previous codeword's bits:
+       with g = (8, 14, 10, 4, 1) and a preceding 0000, error-free bits 0 to 3
+       gave residuals of -29, -15, -5, -1, and an error at bit 0 was missed.
+     - high
+     - History and look-ahead come from the accepted beats in adjacent cycles,
+       zeros only across a gap. The output side recomputes a correction
+       window into the next codeword.
+     - ``edges``, ``workload``
+   * - An apply followed by a quick shadow rewrite split one codeword between
+       two coefficient sets.
+     - high
+     - Shadow set copied into a pending set at the codeword start and tagged
+       to that codeword. Each stage loads from the pending set when the tag
+       reaches it, and writes are refused until the last stage has loaded.
+     - ``apply``
+   * - A core reset between acknowledge and capture tore a ring read, and a
+       core leaving reset first performed a stale request.
+     - high
+     - The responder holds acknowledge and response while the request is
+       high, and answers a request not seen low since its reset with an error
+       and no access.
+     - ``reset_core``, ``reset_both``
+   * - Registers behind clock gates kept random values through reset.
+     - high
+     - Only control and configuration state resets, and the synchronized reset
+       is ORed into those gates' enables.
+     - ``reset_both``, gate-level runs from random and all-ones starts, the
+       four-state simulation (not built yet)
+   * - The look-ahead windows stopped at a codeword followed by idle, so its
+       last positions were ranked only with the next codeword.
+     - medium
+     - Both windows shift for two cycles after every accepted beat.
+     - ``inner``
+   * - The one-cycle residual did not fit 800 ps.
+     - medium
+     - Residual and output residual update take two cycles each, paid from
+       the latency reserve.
+     - placed timing at SS, trial-netlist run record
+   * - The next codeword's descriptor reached the previous codeword's last
+       beats.
+     - medium
+     - The correction stage takes each descriptor with its own beat 0 and
+       holds it for the codeword.
+     - ``edges``
+   * - The block used the whole 2% IR-drop budget.
+     - medium
+     - The block takes 1% of each rail, the SoC grid the other 1%.
+     - sign-off's static IR check (not run yet)
+   * - Shift paths through clock gates were untimed in the flow.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free, only sign-off's modes hold it.
+     - sign-off timing in ``shift`` (not run yet)
+   * - Bins gated by their write enable put the 16-bit compare into a gate
+       enable.
+     - low
+     - Bins are gated by the stage valid and keep through a mux.
+     - placed timing at SS
+   * - A 12-bit saturation of ``z`` is dead logic.
+     - low
+     - ``z`` has no saturation, and the specification proves its range.
+     - coverage (not run yet)
+   * - Events 6 and 7 share a syndrome at every position.
+     - low
+     - The event table states it.
+     - ``tests/test_model.py``
+   * - After one short codeword every later codeword was split across two
+       SRAMs.
+     - low
+     - The write pointer skips to the next SRAM at a codeword start (see the
+       second review for the corrected rule).
+     - ``framing``
+   * - A node leaving ring reset in mid-frame read a data byte as a hop
+       count.
+     - low
+     - Frames are separated by an idle cycle, and a node waits for one.
+     - ``reset_ring``
+   * - The SRAM write mask needed 64 hold-buffered inputs per SRAM.
+     - low
+     - The mask is tied high.
+     - synthesis netlist
+   * - Flat SoC timing reads hold 4 to 6 ps worse than the block alone.
+     - low
+     - The block keeps 5 ps of hold in hand.
+     - hold repair margin in the flow (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One-beat codewords in cycles 0 to 3 spread over entry 0 of every SRAM,
+       and a full codeword from cycle 4 wrapped onto the unread entry 0 of
+       SRAM 0. A full codeword, two one-beat codewords and a skip could also
+       overwrite an unread entry.
+     - high
+     - A skip is taken only when nothing is unread or the landing entry is at
+       least 80 entries ahead of the read pointer in the write direction.
+     - ``framing`` (both patterns)
+   * - An apply without traffic made shadow writes busy until a codeword
+       came, so firmware could not load another set.
+     - medium
+     - While the apply waits, shadow writes are accepted and cancel it. Busy
+       lasts only from the copy to the last stage's load.
+     - ``apply``
+   * - Sign-off's ``shift`` mode holds ``scan_en`` at 1, so OpenSTA passes no
+       clock through the gates, and shift hold between gated flip-flops is
+       never checked on the final layout.
+     - medium
+     - A script of ``make signoff`` times shift with ``scan_en`` free on the
+       final netlist and parasitics at both corners, failing on any violation
+       or unclocked flip-flop.
+     - not built yet (first full pass)
+   * - A queue of decisions sized for complete codewords overflowed with many
+       one-beat codewords, and a lost entry shifted every later decision.
+     - high
+     - Decisions are made only for complete codewords and delivered in the
+       exact cycle in which their beat 0 leaves the SRAM. A beat 0 without
+       one belongs to a short codeword.
+     - ``framing``, ``random``
+   * - A node's late answer and a frame it had to forward needed the same
+       output cycles.
+     - high
+     - A node answers only inside the frame addressed to it. A read's data is
+       returned by the next frame addressed to the node, and a frame that
+       arrives while an access crosses is answered busy.
+     - ``ring``
+   * - The look-ahead of a complete codeword used the next codeword's values,
+       which the plan took as 0 once that codeword proved short, too late for
+       the decision.
+     - medium
+     - Neighbouring values come from the accepted beats in adjacent cycles,
+       whatever the length of their codeword.
+     - ``edges``
