@@ -220,6 +220,9 @@ There is one bin for each nonzero syndrome value, 1 to 15. Bin ``sigma``
 keeps the best valid candidate of the codeword whose syndrome is ``sigma``.
 A higher ``m`` wins. Ties go to the lower position ``k``, then to the lower
 event index.
+Two candidates at one position meet in one bin only for events 6 and 7, and
+those need opposite detected bits at offset 3, so the tie on the event index
+never arises from the ports. The order is still fixed here for the hardware.
 
 Decision and correction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +285,9 @@ beat completes it. ``det_start`` is ignored while ``det_valid`` is low.
      - Each beat is a short codeword of one beat, except the last, which starts a new codeword.
 
 A short codeword has 1 to 63 beats. Its beats pass at the same latency with
-their bits unchanged and their input-side residuals, and it is never decided.
+their bits unchanged, and it is never decided. Its residuals are the input-side
+ones, except where the correction window of a codeword right before it runs
+into its first positions.
 Every dropped beat, short codeword, complete codeword, correction and
 uncorrectable codeword is counted (see the register map).
 
