@@ -540,9 +540,15 @@ at a time. The answer status byte is:
      -
 
 The node judges the frame and takes the result to return when byte 3
-arrives, and starts the access when byte 4 arrives. A frame cut before byte 4
-starts nothing. A result is returned once, then the node answers "no result"
-until the next access ends.
+arrives, and starts the access when byte 4 arrives. The frame code is 3 for a
+reserved command, else 1 while the previous access's handshake has not
+finished (request high, or acknowledge not yet seen low), else 2 for a read or
+write while the core is in reset, else 0. A nop is never answered "core in
+reset". A result already captured is returned even in a busy frame. Every
+addressed frame that reaches byte 3 takes the result, so a result is returned
+once, then the node answers "no result" until the next access ends. Result
+data is 0 for "no result", for writes, and for "refused" and "error". A frame
+cut before byte 4 starts nothing.
 
 Handshake
 ~~~~~~~~~
