@@ -119,8 +119,11 @@ Second review
        SRAM 0. A full codeword, two one-beat codewords and a skip could also
        overwrite an unread entry.
      - high
-     - A skip is taken only when nothing is unread or the landing entry is at
-       least 80 entries ahead of the read pointer in the write direction.
+     - A skip is taken only when the landing entry is at most 176 entries
+       ahead of the read pointer, counted with a lap bit, so the writer stays
+       within 255 entries of the reader. A rule of "at least 80 entries" on
+       8-bit pointers still overwrote, because a landing entry that had lapped
+       the read pointer looked far ahead.
      - ``framing`` (both patterns)
    * - An apply without traffic made shadow writes busy until a codeword
        came, so firmware could not load another set.

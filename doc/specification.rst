@@ -406,18 +406,21 @@ four detected bits (35:32) and the four input-side residuals (63:36, lane
 ``j`` at ``36 + 7j``). The write mask is tied high.
 
 At a codeword start the write pointer skips to the next SRAM's entry 0,
-unless it already stands on an entry 0, when no entry is unread, or when the
-forward distance from the landing entry to the read pointer (the oldest unread
-entry) is at least 80. Otherwise it goes on to the next entry.
+unless it already stands on an entry 0, when the landing entry is at most 176
+entries ahead of the read pointer (the oldest unread entry). Both pointers
+carry a lap bit for this count, which is taken modulo 512, so a landing entry
+that has lapped the read pointer is never mistaken for a near one. With
+nothing unread the read pointer equals the write pointer, and the skip (at
+most 63 entries) is always taken. Otherwise the pointer goes on to the next
+entry.
 
-Every unread entry is read within 80 cycles of its write, and the writer
-advances at most one entry a cycle, so an entry is never overwritten before it
-is read, whatever the pattern of short codewords. The skip is carried to the
-read side with the codeword's first beat, and the read pointer takes the same
-step there. In normal traffic every codeword fills one SRAM from entry 0. An
-SRAM never reads and writes one entry in the same cycle. Since the read
-pointer can trail the true oldest unread entry across a skipped region, the
-rule only ever errs towards not skipping.
+The read pointer replays the write pointer 79 cycles later, and the writer
+advances at most one entry a cycle, so after any skip the writer is at most
+176 + 79 = 255 entries ahead of the reader and never reaches an unread entry,
+whatever the pattern of short codewords. The skip is carried to the read side
+with the codeword's first beat, and the read pointer takes the same step there.
+In normal traffic every codeword fills one SRAM from entry 0. An SRAM never
+reads and writes one entry in the same cycle.
 
 Configuration
 -------------

@@ -105,9 +105,7 @@ package ppp_pkg;
   function automatic coef_set_t coef_reset_value(input int unsigned num_events);
     coef_set_t c;
     c = '0;
-    for (int unsigned e = 0; e < MAX_EVENTS; e++) begin
-      c.event_en[e] = (e < num_events);
-    end
+    c.event_en = MAX_EVENTS'((1 << num_events) - 1);
     c.f[0] = 6'd16;
     return c;
   endfunction
