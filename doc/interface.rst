@@ -177,7 +177,7 @@ every active copy.
      - ``INFO``
      - ro
      - 15:8 = 0x50, 3:0 = ``NUM_EVENTS``
-     - 0x5008
+     - 0x5007
      - block identity
    * - 0x01
      - ``CONTROL``

@@ -35,7 +35,8 @@ Sizes and names
    * - Modes
      - ``func`` (functional), ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` = 1)
    * - Event types
-     - ``NUM_EVENTS`` = 8 (parameter, legal range 6 to 10)
+     - ``NUM_EVENTS`` = 7 (parameter, legal range 6 to 10; 7 comes nearest
+       the planned 50,000 cells as placed, see *Floorplan and power grid*)
    * - Lanes per beat
      - 4
    * - Beats per codeword
@@ -171,7 +172,10 @@ first +1. ``NUM_EVENTS`` takes the first entries of this table.
      - 0x6
 
 Events 6 and 7 have the same syndrome constant, so they have the same syndrome
-at every position and always compete in one bin.
+at every position and always compete in one bin when both are built
+(``NUM_EVENTS`` of 8 or more). The block as built has ``NUM_EVENTS`` = 7, so
+event 7 is absent and the ranking crossbar's merge of the pair is not
+generated; the RTL keeps it for the other legal sizes.
 
 Correlators
 ~~~~~~~~~~~
@@ -220,7 +224,8 @@ There is one bin for each nonzero syndrome value, 1 to 15. Bin ``sigma``
 keeps the best valid candidate of the codeword whose syndrome is ``sigma``.
 A higher ``m`` wins. Ties go to the lower position ``k``, then to the lower
 event index.
-Two candidates at one position meet in one bin only for events 6 and 7, and
+Two candidates at one position meet in one bin only for events 6 and 7 (with
+``NUM_EVENTS`` of 8 or more), and
 those need opposite detected bits at offset 3, so the tie on the event index
 never arises from the ports. The order is still fixed here for the hardware.
 
@@ -639,7 +644,10 @@ Floorplan and power grid
 Sizes
 ~~~~~
 
-We planned about 50,000 cells as placed. A scan flip-flop is 0.3645 um2 and
+We planned about 50,000 cells as placed. The first placements of the full
+design gave 51,514 cells at ``NUM_EVENTS`` = 8 and 48,966 at 7 (run record
+*Trial placement and the choice of NUM_EVENTS*), so the block is built with 7,
+the nearer of the two. A scan flip-flop is 0.3645 um2 and
 other cells average about 0.09 um2, so we expect 6,500 to 7,500 um2 of cells
 plus 936 um2 of SRAM (four of 8.36 x 28 um). At 48% starting utilization this
 gives a core of about 16,500 um2, near 182 x 91 um at 2:1. The outline is

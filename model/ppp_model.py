@@ -129,7 +129,7 @@ class Config:
     event_en: int = (1 << MAX_EVENTS) - 1  # bits from NUM_EVENTS up are ignored
 
     @staticmethod
-    def reset(num_events: int = 8) -> "Config":
+    def reset(num_events: int = 7) -> "Config":
         return Config(
             g=[0] * 5,
             f=[16, 0, 0],
@@ -140,7 +140,7 @@ class Config:
             event_en=(1 << num_events) - 1,
         )
 
-    def check(self, num_events: int = 8) -> None:
+    def check(self, num_events: int = 7) -> None:
         if not 6 <= num_events <= MAX_EVENTS:
             raise ValueError(f"num_events {num_events} outside 6..{MAX_EVENTS}")
         if len(self.g) != 5 or len(self.f) != 3 or len(self.h) != 7:
@@ -154,7 +154,7 @@ class Config:
         _check_range("threshold", [self.threshold], -32768, 32767)
         _check_range("event_en", [self.event_en], 0, (1 << MAX_EVENTS) - 1)
 
-    def register_writes(self, num_events: int = 8) -> list[tuple[int, int]]:
+    def register_writes(self, num_events: int = 7) -> list[tuple[int, int]]:
         self.check(num_events)
         writes = [
             (REG_CONTROL, int(bool(self.correct_en))),
@@ -328,7 +328,7 @@ def _check_beats(beats):
 
 
 # SIMULATION
-def simulate(beats: list[Beat], sets, num_events: int = 8) -> Result:
+def simulate(beats: list[Beat], sets, num_events: int = 7) -> Result:
     beats = list(beats)
     sets = _normalize_sets(sets, num_events)
     _check_beats(beats)

@@ -1,6 +1,6 @@
 // Error-event parity post-processor of one read channel, four bits a cycle.
 module lancetfish_ppp #(
-  parameter int NUM_EVENTS = 8
+  parameter int NUM_EVENTS = 7
 ) (
   // WEST EDGE
   input  logic        clk_core,

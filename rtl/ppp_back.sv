@@ -1,6 +1,6 @@
 // Buffer, correction and output unit of the post-processor.
 module ppp_back #(
-  parameter int NUM_EVENTS = 8
+  parameter int NUM_EVENTS = 7
 ) (
   input  logic               clk,
   input  logic               rst,

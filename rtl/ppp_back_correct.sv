@@ -1,6 +1,6 @@
 // Read select, descriptor hold and bit correction, stages 85 and 86.
 module ppp_back_correct #(
-  parameter int NUM_EVENTS = 8
+  parameter int NUM_EVENTS = 7
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Correlator window, event correlators and block syndrome (stages 10 to 13).
 module ppp_correlator_array #(
-  parameter int NUM_EVENTS = 8
+  parameter int NUM_EVENTS = 7
 ) (
   input  logic                                   clk,
   input  logic                                   rst,

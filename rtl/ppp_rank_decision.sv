@@ -2,7 +2,7 @@
 module ppp_rank_decision
   import ppp_pkg::*;
 #(
-  parameter int NUM_EVENTS = 8
+  parameter int NUM_EVENTS = 7
 ) (
   input  logic              clk,
   input  logic              rst,

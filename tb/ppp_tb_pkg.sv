@@ -14,8 +14,8 @@ package ppp_tb_pkg;
   localparam logic [7:0] REG_CNT0        = 8'h30;  // CNT_CODEWORDS, then the other four
   localparam int         NUM_COUNTERS    = 5;
 
-  localparam int          TB_NUM_EVENTS  = 8;
-  localparam logic [15:0] INFO_VALUE     = 16'h5008;
+  localparam int          TB_NUM_EVENTS  = 7;
+  localparam logic [15:0] INFO_VALUE     = 16'h5007;
 
   localparam logic [1:0] APPLY_IDLE      = 2'd0;
   localparam logic [1:0] APPLY_WAITING   = 2'd1;
