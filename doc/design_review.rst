@@ -1,9 +1,9 @@
 Design review
 =============
 
-The block plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was found later by
-reading the plan against the requirements. Each row is a failing case that
+The block plan was reviewed against the requirements before design work, and
+a second set of cases was found later by reading the plan against the
+requirements. Each row is a failing case that
 held for the plan, with the fix now in the specification and the bench run
 (``+test=NAME`` of the testbench) or layout run that covers it.
 

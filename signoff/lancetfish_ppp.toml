@@ -29,3 +29,37 @@ reason = "scan flip-flops are swapped in and stitched after synthesis"
 
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+# The specification's only crossings: the four-phase handshake between the ring node (clk_ring)
+# and the register file (clk_core), with its held words, and the two reset pins.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req"]
+to = ["u_regfile.u_req_sync.stage"]
+stages = 3
+reason = "handshake request into clk_core through the three-flop synchronizer wrapper"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack"]
+to = ["u_ring_node.u_ack_sync.stage"]
+reason = "handshake acknowledge into clk_ring through the two-flop synchronizer wrapper"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.word_write", "u_ring_node.word_bytes"]
+gated_by = ["u_regfile.u_req_sync.stage"]
+reason = "request word, held in clk_ring while the request is up and taken by clk_core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.resp_word"]
+gated_by = ["u_ring_node.u_ack_sync.stage"]
+reason = "response word, held in clk_core while the acknowledge is up and taken by clk_ring after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer; rst_core_n also into the ring node's monitor of the core's reset"

@@ -1,0 +1,112 @@
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+WORK_HOME    := $(CURDIR)/build/flow
+
+RTL ?= rtl/ppp_pkg.sv $(filter-out rtl/ppp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The platform sets its own list, so this one goes on make's command line. DFFHQx4 has no scan twin,
+# and the RVT cells are read only for the ports' driver.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(abspath $(RTL))'
+
+PLAN    := $(WORK_HOME)/plan/$(FLOW_VARIANT)
+RESULTS := $(WORK_HOME)/results/asap7/lancetfish_ppp/$(FLOW_VARIANT)
+STAMPS  := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+SYNTH_INPUTS     = $(RTL) flow/config.mk flow/lancetfish_ppp.sdc constraints/common.tcl
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/timing_checks.tcl \
+                   flow/hooks/post_floorplan.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+                   flow/hooks/post_detail_place.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/hooks/post_cts.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts
+FINAL_INPUTS     = $(STAMPS)/route flow/hooks/pre_final_report.tcl
+
+# A stage runs again when the content of its inputs, the settings above or an earlier stage change.
+# $(call stage,NAME,INPUTS,COMMANDS)
+define stage
+@mkdir -p $(STAMPS)
+@hash=$$( { echo '$(DONT_USE) $(RTL)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(STAMPS)/$(1) && $(3) && echo $$hash > $(STAMPS)/$(1); \
+fi
+endef
+
+.PHONY: synth floorplan place cts route final flow-clean
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) clean_floorplan && mkdir -p $(PLAN) \
+	  && openroad -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(PLAN) > $(PLAN)/floorplan.log \
+	  && $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(ORFS) clean_place && $(ORFS) do-place)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS) clean_cts && $(ORFS) do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) clean_route && $(ORFS) do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) clean_finish && $(ORFS) do-finish)
+
+flow-clean:
+	rm -rf $(WORK_HOME)/*/asap7/lancetfish_ppp/$(FLOW_VARIANT) $(PLAN) $(STAMPS)
+
+# TESTS
+# `make ci` is the project's test command; .ci/run calls it on a clean checkout.
+SIGNOFF     := signoff run signoff/lancetfish_ppp.toml
+SIGNOFF_OUT := build/signoff
+comma       := ,
+
+# A signoff run passes here only on its exit code and on a last line of PASS or PARTIAL.
+# $(call verdict,NAME,ARGUMENTS)
+define verdict
+@mkdir -p $(SIGNOFF_OUT)
+$(SIGNOFF) $(2) > $(SIGNOFF_OUT)/$(1).txt 2>&1; status=$$?; cat $(SIGNOFF_OUT)/$(1).txt; \
+tail -n 1 $(SIGNOFF_OUT)/$(1).txt | grep -Eq '^SIGNOFF (PASS|PARTIAL)' && [ $$status -eq 0 ]
+endef
+
+.PHONY: bench mutants early check-floorplan model-test ci signoff
+
+bench:
+	$(call verdict,bench,--only lock$(comma)design$(comma)bench --out $(SIGNOFF_OUT)/bench)
+
+mutants:
+	$(call verdict,mutants,--only mutants --out $(SIGNOFF_OUT)/mutants)
+
+early: place
+	$(call verdict,early,--early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early)
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
+
+# The model's tests and the checks of the project's own scripts, which need the placed database.
+model-test: place
+	python3 -m pytest -q tests
+
+ci: bench mutants place check-floorplan early model-test
+
+# A report of a saved stage for the run records: make report-stage STAGE=3_place
+STAGE ?= 3_place
+report-stage:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl STAGE_DB=$(STAGE) \
+	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/$(STAGE)_summary.txt \
+	  RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# A picture of a saved stage: make image STAGE=3_place
+image:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl STAGE_DB=$(STAGE) \
+	  IMAGE_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/$(STAGE).png \
+	  RUN_LOG_NAME_STEM=image_$(STAGE)

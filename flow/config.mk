@@ -1,0 +1,72 @@
+export DESIGN_NAME     = lancetfish_ppp
+export DESIGN_NICKNAME = lancetfish_ppp
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export WORK_HOME    ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+
+# Read by the flow SDC and by the hooks, which run from other folders
+export PPP_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export PPP_SDC         = $(FLOW_DIR)/lancetfish_ppp.sdc
+export PPP_FLOW        = $(FLOW_DIR)
+export PPP_PLAN        = $(WORK_HOME)/plan/$(FLOW_VARIANT)
+
+SRAM_LEF   = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+# SYNTH
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/ppp_pkg.sv \
+                        $(filter-out %/ppp_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(PPP_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Synthesis maps for the slow corner, LVT first (flops and clock buffers) with SLVT beside it.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow arithmetic at 1 GHz.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 1
+
+# The driver named in the port budgets is an RVT buffer; its library is read, and DONT_USE_CELLS bars the RVT cells.
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(call DRIVER_LIB,SS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(SRAM_LIB)
+
+# FLOORPLAN
+# Die, core, SRAM places and pin sides come from flow/floorplan.py, after synthesis.
+-include $(PPP_PLAN)/floorplan.mk
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export MAX_ROUTING_LAYER  = M7
+
+# PLACE
+export PLACE_DENSITY                  = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/hooks/post_detail_place.tcl
+export SKIP_REPORT_METRICS            = 1
+
+# CTS
+# The SDC is read again once the tree is built, so that the port budgets follow it; the hook repairs timing after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTE
+export MIN_ROUTING_LAYER = M2
+
+# FINAL
+export GDS_ALLOW_EMPTY    = fakeregfile.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
