@@ -316,6 +316,45 @@ def injected_outcomes(stream, result):
     return outcomes
 
 
+def tree_choice(record, sigma, signless_lane=None):
+    """Bin sigma as the RTL fills it: lane pairs, then the pair winners, then
+    compare and keep across beats. With signless_lane set, that lane's sign bit
+    reads as set in the first compare, so a nonnegative metric ranks below
+    every negative one."""
+    def key(candidate, lane=None):
+        if candidate is None:
+            return (0, 0)
+        if lane is not None and lane == signless_lane and candidate.m >= 0:
+            return (1, candidate.m - 32768)
+        return (1, candidate.m)
+
+    slots = {}
+    for c in record.candidates:
+        if candidate_syndrome(c.e, c.k) == sigma:
+            need(c.k not in slots, "two candidates of one bin at one position")
+            slots[c.k] = c
+    kept = None
+    for b in range(64):
+        lanes = [slots.get(4 * b + j) for j in range(4)]
+        pairs = []
+        for h in range(2):
+            lower, upper = lanes[2 * h], lanes[2 * h + 1]
+            pairs.append(upper if key(upper, 2 * h + 1) > key(lower, 2 * h) else lower)
+        best = pairs[1] if key(pairs[1]) > key(pairs[0]) else pairs[0]
+        if b == 0 or key(best) > key(kept):
+            kept = best
+    return kept
+
+
+def same_decision(config, first, second):
+    def corrected(c):
+        return c is not None and c.m > config.threshold and bool(config.correct_en)
+
+    if corrected(first) != corrected(second):
+        return False
+    return not corrected(first) or (first.k, first.e) == (second.k, second.e)
+
+
 def report(name, results):
     totals = [0] * 5
     for result in results:
@@ -676,6 +715,46 @@ def run_extremes():
         for rec in result.codewords:
             need(all((event_en >> c.e) & 1 for c in rec.candidates), "extremes: candidate of a disabled event")
         need(any(rec.corrected for rec in result.codewords) == (event_en != 0), "extremes: event enables")
+
+    # rivals in one beat of one bin, with metrics of both signs
+    # Event 6 at k meets event 0 at k + 1 in one bin, and event 4 at k meets
+    # event 1 at k + 1. The injected shape makes that rival valid, and its
+    # metric comes out negative against a positive winner in lanes 0 and 2.
+    config = realistic()
+    s = Stream(rng)
+    for lane in (0, 2):
+        for sigma in range(1, 16):
+            for e in (6, 4):
+                positions = [k for k in range(8, 240) if k % 4 == lane and candidate_syndrome(e, k) == sigma]
+                s.codeword(events=[(rng.choice(positions), e)])
+    s.idle(1)
+    result = case.add_segment(s.beats(), config, case.add_set(writes_of(config)))
+    results.append(result)
+    sign_decided = set()
+    for rec in decided(result):
+        need(tree_choice(rec, rec.syndrome) == rec.chosen, "extremes: selection tree differs from the rank rule")
+        for lane in (0, 2):
+            if not same_decision(config, rec.chosen, tree_choice(rec, rec.syndrome, lane)):
+                sign_decided.add((lane, rec.syndrome))
+    need(all((lane, sigma) in sign_decided for lane in (0, 2) for sigma in range(1, 16)),
+         "extremes: a lane pair decided by the metric sign in every bin")
+
+    # energy offsets between 256 and 511
+    # Every metric stays below the threshold, and each offset taken 256 lower
+    # turns its own injected events into corrections.
+    config = copy_config(realistic(), energy=[270 + 25 * e for e in range(10)], threshold=-150)
+    s = Stream(rng)
+    for i in range(3 * NUM_EVENTS):
+        s.codeword(events=[(rng.randint(8, 240), i % NUM_EVENTS)])
+    s.idle(1)
+    beats = s.beats()
+    result = case.add_segment(beats, config, case.add_set(writes_of(config)))
+    results.append(result)
+    need(all(rec.uncorrectable for rec in result.codewords), "extremes: correction with every metric below the threshold")
+    for e in range(NUM_EVENTS):
+        lowered = copy_config(config, energy=[v - 256 * (i == e) for i, v in enumerate(config.energy)])
+        changed = simulate(beats, lowered, NUM_EVENTS)
+        need(changed.counters["corrected"] > 0, f"extremes: bit 8 of offset {e} not seen at the outputs")
 
     report("extremes", results)
     case.write()
