@@ -78,13 +78,16 @@ $(SIGNOFF) $(2) > $(SIGNOFF_OUT)/$(1).txt 2>&1; status=$$?; cat $(SIGNOFF_OUT)/$
 tail -n 1 $(SIGNOFF_OUT)/$(1).txt | grep -Eq '^SIGNOFF (PASS|PARTIAL)' && [ $$status -eq 0 ]
 endef
 
-.PHONY: bench mutants early check-floorplan model-test ci signoff
+.PHONY: bench mutants coverage early check-floorplan model-test ci signoff
 
 bench:
 	$(call verdict,bench,--only lock$(comma)design$(comma)bench --out $(SIGNOFF_OUT)/bench)
 
 mutants:
 	$(call verdict,mutants,--only mutants --out $(SIGNOFF_OUT)/mutants)
+
+coverage:
+	$(call verdict,coverage,--only coverage --out $(SIGNOFF_OUT)/coverage)
 
 early: place
 	$(call verdict,early,--early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early)
@@ -96,7 +99,7 @@ check-floorplan: place
 model-test: place
 	python3 -m pytest -q tests
 
-ci: bench mutants place check-floorplan early model-test
+ci: bench mutants coverage place check-floorplan early model-test
 
 # A report of a saved stage for the run records: make report-stage STAGE=3_place
 STAGE ?= 3_place
@@ -110,3 +113,28 @@ image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl STAGE_DB=$(STAGE) \
 	  IMAGE_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/$(STAGE).png \
 	  RUN_LOG_NAME_STEM=image_$(STAGE)
+
+# OWN LAYOUT CHECKS
+# Each runs on the final database in a session of one corner.
+.PHONY: shift-timing layout-figures
+shift-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=slow RUN_LOG_NAME_STEM=shift_timing_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=fast RUN_LOG_NAME_STEM=shift_timing_fast
+
+layout-figures:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=slow RUN_LOG_NAME_STEM=layout_figures_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=fast RUN_LOG_NAME_STEM=layout_figures_fast
+
+# SIGN-OFF
+# Every result from the committed files to GDS, the whole sign-off run, then the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS = shift-timing layout-figures
+
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/lancetfish_ppp > $(SIGNOFF_OUT)/signoff.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/signoff.txt; \
+	tail -n 1 $(SIGNOFF_OUT)/signoff.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
