@@ -59,7 +59,7 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) clean_route && $(ORFS) do-route)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS) clean_finish && $(ORFS) do-finish)
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) clean_finish && $(ORFS) do-finish && $(ORFS) do-gds)
 
 flow-clean:
 	rm -rf $(WORK_HOME)/*/asap7/lancetfish_ppp/$(FLOW_VARIANT) $(PLAN) $(STAMPS)
@@ -95,9 +95,10 @@ early: place
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
 
-# The model's tests and the checks of the project's own scripts, which need the placed database.
+# The model's tests, the power script's report checks, and the floorplan check's own test,
+# which needs the placed database
 model-test: place
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests/test_model.py tests/test_power.py tests/test_check_floorplan.py
 
 ci: bench mutants coverage place check-floorplan early model-test
 
@@ -116,19 +117,28 @@ image:
 
 # OWN LAYOUT CHECKS
 # Each runs on the final database in a session of one corner.
-.PHONY: shift-timing layout-figures
+.PHONY: shift-timing shift-timing-corner layout-figures layout-figures-corner
 shift-timing:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=slow RUN_LOG_NAME_STEM=shift_timing_slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=fast RUN_LOG_NAME_STEM=shift_timing_fast
+	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=slow
+	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=fast
+
+# RESULTS_DIR may name another folder, for the check's own test.
+shift-timing-corner:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
+	  RUN_LOG_NAME_STEM=shift_timing_$(CORNER_NAME) $(if $(RESULTS_DIR),RESULTS_DIR=$(RESULTS_DIR))
 
 layout-figures:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=slow RUN_LOG_NAME_STEM=layout_figures_slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=fast RUN_LOG_NAME_STEM=layout_figures_fast
+	$(MAKE) --no-print-directory layout-figures-corner CORNER_NAME=slow
+	$(MAKE) --no-print-directory layout-figures-corner CORNER_NAME=fast
+
+layout-figures-corner:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
+	  RUN_LOG_NAME_STEM=layout_figures_$(CORNER_NAME) $(if $(RESULTS_DIR),RESULTS_DIR=$(RESULTS_DIR))
 
 # SIGN-OFF
 # Every result from the committed files to GDS, the whole sign-off run, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS = shift-timing layout-figures
+OWN_CHECKS = shift-timing layout-figures scan-shift reset-xcheck power own-test
 
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
@@ -138,3 +148,21 @@ signoff: final
 	tail -n 1 $(SIGNOFF_OUT)/signoff.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# OWN GATE-LEVEL CHECKS
+.PHONY: scan-shift reset-xcheck own-test
+scan-shift:
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py $(RESULTS)/6_final.v
+
+# The own checks' tests, each on a broken copy of the final database or netlist
+own-test:
+	python3 -m pytest -q tests/test_shift_timing.py tests/test_layout_figures.py tests/test_scan_shift.py tests/test_reset_xcheck.py
+
+# POWER
+# Standard-cell power of the final layout for the workload, idle and inner-zone runs, SRAMs apart
+.PHONY: power
+power:
+	python3 scripts/power.py

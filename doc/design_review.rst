@@ -45,7 +45,8 @@ First review
      - Only control and configuration state resets, and the synchronized reset
        is ORed into those gates' enables.
      - ``reset_both``, gate-level runs from random and all-ones starts, the
-       four-state simulation (not built yet)
+       the four-state reset check ``scripts/reset_xcheck.py`` on the final
+       netlist
    * - The look-ahead windows stopped at a codeword followed by idle, so its
        last positions were ranked only with the next codeword.
      - medium
@@ -55,7 +56,8 @@ First review
      - medium
      - Residual and output residual update take two cycles each, paid from
        the latency reserve.
-     - placed timing at SS, trial-netlist run record
+     - placed timing at SS, run *Trial placement and the choice of
+       NUM_EVENTS*
    * - The next codeword's descriptor reached the previous codeword's last
        beats.
      - medium
@@ -65,11 +67,13 @@ First review
    * - The block used the whole 2% IR-drop budget.
      - medium
      - The block takes 1% of each rail, the SoC grid the other 1%.
-     - sign-off's static IR check (not run yet)
+     - sign-off's static IR check: fails in run *First full pass to GDS*
+       (6.26% on VDD), listed as open with the denser grid as its fix
    * - Shift paths through clock gates were untimed in the flow.
      - medium
      - The flow's SDC leaves ``scan_en`` free, only sign-off's modes hold it.
-     - sign-off timing in ``shift`` (not run yet)
+     - sign-off timing in ``shift`` (+217.9 ps setup at SS, +8.5 ps hold at
+       FF, run *First full pass to GDS*)
    * - Bins gated by their write enable put the 16-bit compare into a gate
        enable.
      - low
@@ -78,7 +82,7 @@ First review
    * - A 12-bit saturation of ``z`` is dead logic.
      - low
      - ``z`` has no saturation, and the specification proves its range.
-     - coverage (not run yet)
+     - sign-off coverage (99.9% of lines, 99.1% of branches)
    * - Events 6 and 7 share a syndrome at every position.
      - low
      - The event table states it.
@@ -101,7 +105,8 @@ First review
    * - Flat SoC timing reads hold 4 to 6 ps worse than the block alone.
      - low
      - The block keeps 5 ps of hold in hand.
-     - hold repair margin in the flow (not run yet)
+     - hold repair margin of 15 ps in the flow; sign-off hold +8.5 ps at FF,
+       run *First full pass to GDS*
 
 Second review
 -------------
@@ -138,7 +143,9 @@ Second review
      - A script of ``make signoff`` times shift with ``scan_en`` free on the
        final netlist and parasitics at both corners, failing on any violation
        or unclocked flip-flop.
-     - not built yet (first full pass)
+     - ``scripts/shift_timing.tcl`` in ``make signoff``, run *First full
+       pass to GDS* (hold +23.0 ps at SS and +8.5 ps at FF into the scan
+       inputs, no unclocked flop)
    * - A queue of decisions sized for complete codewords overflowed with many
        one-beat codewords, and a lost entry shifted every later decision.
      - high

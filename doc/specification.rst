@@ -638,6 +638,12 @@ and ``scan_in[8]`` to ``scan_out[8]`` on ``clk_ring``. No chain mixes clocks,
 and no chain ends on a synchronizer's first stage. The RTL declares the scan
 ports and ties ``scan_out`` low until stitching.
 
+Sign-off's ``shift`` mode holds ``scan_en`` at 1, which stops every clock
+gate in the timer, so the chains behind the gates are also timed on the
+final layout with ``scan_en`` free, at SS and FF with the 5% derates
+(``scripts/shift_timing.tcl``). Any violation or unclocked flip-flop fails
+it.
+
 Floorplan and power grid
 ------------------------
 
@@ -675,6 +681,13 @@ straps over the logic and over the SRAMs' M4 rails, and an M8 and M9 mesh
 whose M9 straps are the block's supply pins. Static IR drop must stay within
 1% of the supply on each rail, fed at the M9 pins, with 2 mW for each SRAM.
 The SoC grid above takes the other 1% of the 2% that the requirements allow.
+
+The first grid (M5 and M6 at 5.4 um, M7 and M9 at 21.6 um) dropped 6.26% at
+the SRAMs, because no M9 strap reached the outer SRAM column and the thin M5
+straps carried each SRAM's current alone. The grid being brought in
+(``flow/pdn_dense.tcl``) has M5 and M6 at 2.7 um, M7 and M8 at 7.2 um, M9 at
+10.8 um, and M5 at 1.08 um over each SRAM, and reads 0.77% on the same
+placement (run *First full pass to GDS*).
 
 Timing budgets
 --------------

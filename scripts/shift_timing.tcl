@@ -41,14 +41,14 @@ if { ![llength $scan_flops] } {
 }
 set scan_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
 foreach {kind check} {setup max hold min} {
-  set path [find_timing_paths -path_delay $check -to $scan_pins -group_path_count 1]
+  set path [find_timing_paths -path_delay $check -to $scan_pins -group_path_count 1 -sort_by_slack]
   if { ![llength $path] } {
     puts "FAIL  $corner: no $kind path reaches a scan input"
     incr failures
     continue
   }
   set slack [get_property [lindex $path 0] slack]
-  set worst [sta::worst_slack_cmd $check]
+  set worst [get_property [lindex [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack] 0] slack]
   set line [format "%s: worst %s slack %.1f ps into a scan input, %.1f ps over all paths" $corner $kind $slack $worst]
   if { $slack < 0 || $worst < 0 } {
     puts "FAIL  $line"

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow at 8 threads. Timing is ``func`` with ``scan_en``
+held at 0, from ``flow/report_stage.tcl`` (placement parasitics at placement,
+global-route parasitics after it) or from the sign-off run where it says so.
+WNS and TNS are setup at the slow corner, hold is the worst hold slack over
+both corners, and Cells counts every instance but fill, tap and decap cells
+and the SRAMs, and utilization is cells and SRAMs over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells (area as utilization)
+     - Record
+   * - trial, ``NUM_EVENTS`` = 8
+     - e634da1
+     - placement
+     - +193.9
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 51,514 (47.8%)
+     - *Trial placement and the choice of NUM_EVENTS*
+   * - trial, ``NUM_EVENTS`` = 7
+     - e634da1 with ``NUM_EVENTS`` = 7 given to synthesis
+     - placement
+     - +121.5
+     - 0
+     - -4.1
+     - not routed
+     - not routed
+     - 48,966 (47.7%)
+     - *Trial placement and the choice of NUM_EVENTS*
+   * - base, clock tree
+     - 6f3cbca
+     - clock tree and repair
+     - +43.3
+     - 0
+     - +9.2
+     - not routed
+     - not routed
+     - 54,687 (52.6%)
+     - *First full pass to GDS*
+   * - base, routed
+     - 6f3cbca
+     - detailed route
+     - +28.5
+     - 0
+     - +14.7
+     - 0
+     - 0 router
+     - 55,178 (52.8%)
+     - *First full pass to GDS*
+   * - base, sign-off
+     - 6f3cbca with the GDS step
+     - GDS, whole sign-off (FAIL: ir, electrical)
+     - +2.3 (extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (drc check)
+     - 55,178 (53.2%, 7,435.6 um2 of cells)
+     - *First full pass to GDS*
