@@ -166,3 +166,16 @@ own-test:
 .PHONY: power
 power:
 	python3 scripts/power.py
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, gathered in build/handoff.
+# Each timing view is written in a session of its own corner, so that the fast view keeps the fast delays.
+HANDOFF := build/handoff
+.PHONY: views
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/lancetfish_ppp_slow.lib \
+	  $(RESULTS)/lancetfish_ppp_fast.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)
