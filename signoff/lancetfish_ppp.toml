@@ -2,10 +2,14 @@ include = "signoff/lancetfish_ppp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/lancetfish_ppp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lancetfish_ppp/base/6_final.odb"
-gds = "build/flow/results/asap7/lancetfish_ppp/base/6_final.gds"
+synth = "build/flow/results/asap7/lancetfish_ppp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/lancetfish_ppp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/lancetfish_ppp/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
