@@ -113,8 +113,11 @@ sources:
      - 0.77%
 
 The grid of ``flow/pdn_dense.tcl`` and a 20% slew margin for repair were
-then given to a second run from the floorplan (flow variant ``pdn2``). VSS
-was not analysed on the rebuilt grid.
+then given to a second run from the floorplan (flow variant ``pdn2``). On
+that run's global-route database, with the instance powers of this run's
+sign-off, the same analysis read 0.76% on VDD and 0.61% on VSS. The run's
+detailed routing had not ended when these records were written, so neither
+figure is a sign-off figure.
 
 Own checks on this layout
 -------------------------
