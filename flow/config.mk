@@ -57,6 +57,9 @@ export PLACE_DENSITY                  = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export SKIP_REPORT_METRICS            = 1
+# Repair aims 20% under each slew limit: on the first full pass, extraction read the scan_en
+# tree 24% slower than the estimate that repair had left it at.
+export SLEW_MARGIN                    = 20
 
 # CTS
 # The SDC is read again once the tree is built, so that the port budgets follow it; the hook repairs timing after that.
