@@ -16,6 +16,9 @@ HALO = 1.9                     # um of cut rows around each SRAM, with a little 
 FLUSH = 0.1                    # um
 CORE_CHAINS = 8
 CHAIN_SPREAD = 4               # longest minus shortest clk_core chain, in flops
+# The outline fixed at RTL freeze (48% starting utilization, 2:1), in um
+FROZEN_DIE = (0.0, 0.0, 182.142, 93.420)
+FROZEN_CORE = (2.160, 2.160, 179.982, 91.260)
 SIDES = {"west": ["det_*", "clk_core"], "east": ["out_*"],
          "south": ["ring_*", "scan_*", "clk_ring", "rst_*"]}
 
@@ -59,6 +62,12 @@ def main():
 
     core, die = um(block.getCoreArea()), um(block.getDieArea())
     core_width = core[2] - core[0]
+
+    # OUTLINE
+    for what, box, frozen in (("die", die, FROZEN_DIE), ("core", core, FROZEN_CORE)):
+        check(all(abs(a - b) < 0.0005 for a, b in zip(box, frozen)), f"{what} outline as frozen",
+              f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um at ({box[0]:.3f}, {box[1]:.3f}),"
+              f" frozen {frozen[2] - frozen[0]:.3f} x {frozen[3] - frozen[1]:.3f} um")
 
     # SETTINGS
     config = (ROOT / "flow/config.mk").read_text()

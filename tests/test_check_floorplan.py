@@ -31,6 +31,13 @@ FAULTS = {
         """,
         ["pins face west"],
     ),
+    "outline_grown": (
+        """
+        die = block.getDieArea()
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 10 * dbu, die.yMax()))
+        """,
+        ["die outline as frozen"],
+    ),
     "chain_cut": (
         """
         flop = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))
