@@ -25,7 +25,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/hooks/post_glob
                    flow/hooks/post_detail_place.tcl
 CTS_INPUTS       = $(STAMPS)/place flow/hooks/post_cts.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts
-FINAL_INPUTS     = $(STAMPS)/route flow/hooks/pre_final_report.tcl
+FINAL_INPUTS     = $(STAMPS)/route flow/eco.tcl flow/hooks/pre_final_report.tcl
 
 # A stage runs again when the content of its inputs, the settings above or an earlier stage change.
 # $(call stage,NAME,INPUTS,COMMANDS)
@@ -58,8 +58,11 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) clean_route && $(ORFS) do-route)
 
+# The ECO (flow/eco.tcl) takes the routed database to 6_1_fill.odb in place of the stock fill step.
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS) clean_finish && $(ORFS) do-finish && $(ORFS) do-gds)
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) clean_finish \
+	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && $(ORFS) do-6_final.sdc do-6_report elapsed && $(ORFS) do-gds)
 
 flow-clean:
 	rm -rf $(WORK_HOME)/*/asap7/lancetfish_ppp/$(FLOW_VARIANT) $(PLAN) $(STAMPS)
@@ -169,13 +172,18 @@ power:
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, gathered in build/handoff.
-# Each timing view is written in a session of its own corner, so that the fast view keeps the fast delays.
+# Each timing view is written in a session of its own corner, so that the fast view keeps the fast
+# delays, and without the ports' driving cell, which write_timing_model would add to every arc.
 HANDOFF := build/handoff
-.PHONY: views
+.PHONY: views views-corner
 views: final
 	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/lancetfish_ppp_slow.lib \
-	  $(RESULTS)/lancetfish_ppp_fast.lib $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)
+	$(MAKE) --no-print-directory views-corner CORNER_NAME=slow
+	$(MAKE) --no-print-directory views-corner CORNER_NAME=fast
+	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)
+
+views-corner:
+	mkdir -p $(HANDOFF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
+	  VIEW_DIR=$(abspath $(HANDOFF)) RUN_LOG_NAME_STEM=views_$(CORNER_NAME)

@@ -682,12 +682,13 @@ whose M9 straps are the block's supply pins. Static IR drop must stay within
 1% of the supply on each rail, fed at the M9 pins, with 2 mW for each SRAM.
 The SoC grid above takes the other 1% of the 2% that the requirements allow.
 
-The first grid (M5 and M6 at 5.4 um, M7 and M9 at 21.6 um) dropped 6.26% at
-the SRAMs, because no M9 strap reached the outer SRAM column and the thin M5
-straps carried each SRAM's current alone. The grid being brought in
-(``flow/pdn_dense.tcl``) has M5 and M6 at 2.7 um, M7 and M8 at 7.2 um, M9 at
-10.8 um, and M5 at 1.08 um over each SRAM, and reads 0.77% on the same
-placement (run *First full pass to GDS*).
+The grid (``flow/pdn.tcl``) has M5 and M6 straps at a 2.7 um pitch, M7 and M8
+at 7.2 um, M9 at 10.8 um over the whole core, and M5 at 1.08 um over each
+SRAM, joined to its M4 rails. The first grid (M5 and M6 at 5.4 um, M7 and M9
+at 21.6 um) dropped 6.26% at the SRAMs in run *First full pass to GDS*,
+because no M9 strap reached the outer SRAM column and the thin M5 straps
+carried each SRAM's current alone; the present grid read 0.77% on that
+run's placement.
 
 Timing budgets
 --------------

@@ -1,0 +1,40 @@
+# The block's timing view for one corner (CORNERS=slow or CORNERS=fast), in a session of its own:
+#   make views
+# Written from the final database and its SPEF under the func constraints, with the ports'
+# driving cell taken out: write_timing_model would count that buffer into every arc, and the
+# top drives the ports with its own cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
+
+# CONSTRAINTS
+sta::clear_sta
+set clk_core_period 1000
+set scan_en_held 0
+set ::clock_tree_built 1
+set common [file join $::env(PPP_CONSTRAINTS) common.tcl]
+set stream [open $common]
+set text [read $stream]
+close $stream
+set dropped [regsub -all -line {^set_driving_cell .*$} $text "# (port driver left out of the view)" text]
+if { $dropped != 1 } {
+  error "write_views: expected one set_driving_cell line in $common, found $dropped"
+}
+eval $text
+set_propagated_clock [all_clocks]
+# write_timing_model adds the source latency to the model
+set_clock_latency -source 0 [all_clocks]
+
+set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
+if { ![file exists $spef] } {
+  error "write_views: $spef is missing"
+}
+read_spef $spef
+
+set corner $::env(CORNERS)
+if { [llength $corner] != 1 } {
+  error "write_views: one corner a session, got '$corner'"
+}
+set view $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+file mkdir $::env(VIEW_DIR)
+write_timing_model -scene $corner $view
+puts "write_views: wrote $view"
