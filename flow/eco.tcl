@@ -1,16 +1,23 @@
-# ECO on the routed database, before fill and the final report (make final runs it):
-# extract the routed wires, repair the slew, capacitance and timing misses that extraction shows,
-# place only the new and resized cells, and route again only the nets whose pins changed.
-# Reads 5_route.odb and writes 6_1_fill.odb and 6_1_fill.sdc, so it always starts from the router's
-# own result. With nothing to repair it writes the routed database unchanged.
+# ECO on the routed database, before the final report (make final runs it).
+# Extracts the routed wires, judges slew, capacitance, func setup and hold, and mends setup misses
+# by swapping the cells of the failing paths from LVT to their SLVT twins. A twin has the same
+# outline and pin shapes (checked below for every swap), so no wire moves and nothing is routed
+# again. A miss that a swap cannot mend (slew, capacitance, hold, or setup left after the swaps)
+# stops the stage with an error: the incremental router reopened every net of this block when
+# tried, so the ECO does not add or move cells.
+# Reads 5_route.odb and writes 6_1_fill.odb and 6_1_fill.sdc, so it always starts from the
+# router's own result; the swaps go into a fresh copy of it, since extraction drops the router's
+# patches from the database that it reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set report_file $::env(REPORTS_DIR)/6_eco.txt
-set report [open $report_file w]
 
+# Setup is mended to this margin (ps) over sign-off's bar of zero, for the difference between this
+# extraction and sign-off's.
+set setup_margin 10.0
+set max_rounds 40
+
+set report [open $::env(REPORTS_DIR)/6_eco.txt w]
 proc say {text} {
   puts $text
   puts $::report $text
@@ -18,130 +25,185 @@ proc say {text} {
 }
 
 define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco_extracted.spef
-  write_spef $spef
-  # One read for each corner, so that the fast corner keeps its own delays with the wires
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco_extracted.spef
+write_spef $spef
+# One read for each corner, so that the fast corner keeps its own delays with the wires
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
-# Misses that extraction shows, for the report and the decisions below
 # Setup is judged as sign-off's func mode judges it, with scan_en held at 0: with scan_en free, as
 # the flow leaves it, the scan_en tree itself is a setup path that no sign-off mode has. Hold and
 # the electrical limits are judged with it free, which times the shift paths too.
-proc func_mode {} {
+proc func_setup {} {
   set_case_analysis 0 [get_ports scan_en]
-}
-proc free_scan_en {} {
+  set slack [expr { [sta::worst_slack_cmd max] * 1e12 }]
   unset_case_analysis [get_ports scan_en]
+  return $slack
 }
 
 proc misses {label} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set hold [sta::worst_slack_cmd min]
-  func_mode
-  set setup [sta::worst_slack_cmd max]
-  free_scan_en
-  say [format "%-7s slew misses %d, capacitance misses %d, worst setup %.1f ps, worst hold %.1f ps" \
-    $label $slew $cap [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
+  set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
+  set setup [func_setup]
+  say [format "%-7s slew misses %d, capacitance misses %d, worst func setup %.1f ps, worst hold %.1f ps" \
+    $label $slew $cap $setup $hold]
   return [list $slew $cap $setup $hold]
 }
 
-extract
+# The SLVT twin of an LVT master, if it has the same outline and pin shapes
+proc twin {master} {
+  set name [$master getName]
+  if { ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] \
+         || [$twin getHeight] != [$master getHeight] } {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if { $other eq "NULL" } {
+      return ""
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $shapes] ne [lsort $other_shapes] } {
+      return ""
+    }
+  }
+  return $twin_name
+}
+
+# Clock gates and the clock tree's cells stay as built.
+proc clock_cell {inst} {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 lassign [misses before] slew cap setup hold
+if { $slew > 0 || $cap > 0 } {
+  error "eco: $slew slew and $cap capacitance misses need new buffers, which this ECO does not place"
+}
 
-if { $slew == 0 && $cap == 0 && $setup >= 0 && $hold >= 0 } {
-  say "nothing to repair: the routed database is written unchanged"
-} else {
-  set block [ord::get_db_block]
-  # The cells as routed: name, master and whether they were fixed in place
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+# CLOCK SLEW: sign-off holds every clock pin to 60 ps at the typical corner. The slow corner,
+# which is slower, stands in for it here: the driver of each clock net with a register pin over
+# 60 ps at SS goes to its SLVT twin.
+set clock_slew_limit 60.0
+set block [ord::get_db_block]
+set swapped {}
+set clock_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if { [get_property $pin slew_max] <= $clock_slew_limit } {
+    continue
   }
-
-  remove_fillers
-  global_route -start_incremental
-  if { $slew > 0 || $cap > 0 } {
-    repair_design_helper
-  }
-  if { $setup < 0 } {
-    func_mode
-    repair_timing_helper -setup
-    free_scan_en
-  }
-  if { $hold < 0 } {
-    repair_timing_helper -hold
-  }
-
-  # Only new and resized cells may move while they are legalised.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] } {
-      lappend changed $inst
-    } elseif { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-      lappend changed $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
+  set net [get_nets -of_objects $pin]
+  foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set sta_driver [$driver_pin instance]
+    set driver [sta::sta_to_db_inst $sta_driver]
+    set twin_name [twin [$driver getMaster]]
+    if { $twin_name ne "" } {
+      dict set clock_drivers [$driver getName] [list $twin_name $sta_driver]
+    } else {
+      say "clock net [get_full_name $net]: driver [$driver getName] has no SLVT twin"
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED" \
-           && [lindex [dict get $before $name] 1] eq "PLACED" } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set added 0
-  foreach inst $changed {
-    if { ![dict exists $before [$inst getName]] } {
-      incr added
-    }
-  }
-  set removed [expr { [dict size $before] - ([llength [$block getInsts]] - $added) }]
-  say "cells added: $added, resized: [expr { [llength $changed] - $added }], removed: $removed"
+}
+dict for {inst_name swap} $clock_drivers {
+  lassign $swap twin_name sta_inst
+  replace_cell $sta_inst $twin_name
+  lappend swapped [list $inst_name $twin_name]
+}
+set worst_clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set worst_clock_slew [expr { max($worst_clock_slew, [get_property $pin slew_max]) }]
+}
+say [format "clock slew: %d drivers to SLVT, worst register clock pin %.1f ps at SS" \
+  [dict size $clock_drivers] $worst_clock_slew]
 
-  # Every net on a changed cell loses its wires and is routed again.
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0 } {
-        dict set nets [$net getName] $net
+# SETUP: swap every LVT cell, clock tree excepted, on each func path under the margin at the slow
+# corner, worst paths first, until none is left or no swap remains.
+set round 0
+while { $setup < $setup_margin && $round < $max_rounds } {
+  incr round
+  set_case_analysis 0 [get_ports scan_en]
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+              -slack_max $setup_margin -sort_by_slack]
+  set candidates [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set sta_inst [$pin instance]
+      if { [catch { sta::sta_to_db_inst $sta_inst } inst] || $inst eq "NULL" } {
+        continue
+      }
+      set inst_name [$inst getName]
+      if { [dict exists $candidates $inst_name] || [clock_cell $inst] } {
+        continue
+      }
+      set twin_name [twin [$inst getMaster]]
+      if { $twin_name ne "" } {
+        dict set candidates $inst_name [list $twin_name $sta_inst]
       }
     }
   }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
+  unset_case_analysis [get_ports scan_en]
+  if { ![dict size $candidates] } {
+    break
   }
-  say "nets routed again: [dict size $nets]"
-  global_route -end_incremental
-
-  set additional_args ""
-  append_env_var additional_args dbProcessNode -db_process_node 1
-  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$additional_args
-  if { ![design_is_routed] } {
-    error "eco: nets are left unrouted"
+  dict for {inst_name swap} $candidates {
+    lassign $swap twin_name sta_inst
+    replace_cell $sta_inst $twin_name
+    lappend swapped [list $inst_name $twin_name]
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  extract
-  misses after
+  set setup [func_setup]
+  say [format "round %d: %d cells to SLVT, worst func setup %.1f ps" $round [dict size $candidates] $setup]
 }
-close $report
+foreach line $swapped {
+  puts $report "swapped [join $line]"
+}
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+lassign [misses after] slew cap setup hold
+close $report
+if { $setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 } {
+  error "eco: misses left after [llength $swapped] swaps (see 6_eco.txt)"
+}
+if { $setup < $setup_margin } {
+  puts "eco: setup is met but under the ${setup_margin} ps margin"
+}
+
+# Extraction drops the router's patches from the database it reads, so the swaps are written into a
+# fresh copy of the routed database instead.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach line $swapped {
+  lassign $line inst_name twin_name
+  set inst [$routed_block findInst $inst_name]
+  set twin [$routed findMaster $twin_name]
+  if { $inst eq "NULL" || $twin eq "NULL" || ![$inst swapMaster $twin] } {
+    error "eco: cannot swap $inst_name to $twin_name in the routed database"
+  }
+}
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
