@@ -67,13 +67,14 @@ First review
    * - The block used the whole 2% IR-drop budget.
      - medium
      - The block takes 1% of each rail, the SoC grid the other 1%.
-     - sign-off's static IR check: fails in run *First full pass to GDS*
-       (6.26% on VDD), listed as open with the denser grid as its fix
+     - sign-off's static IR check: failed in run *First full pass to GDS*
+       (6.26% on VDD) and passes with the dense grid in run *Dense grid,
+       slew margin and swap ECO* (0.77% on VDD)
    * - Shift paths through clock gates were untimed in the flow.
      - medium
      - The flow's SDC leaves ``scan_en`` free, only sign-off's modes hold it.
-     - sign-off timing in ``shift`` (+217.9 ps setup at SS, +8.5 ps hold at
-       FF, run *First full pass to GDS*)
+     - sign-off timing in ``shift`` (+225.9 ps setup at SS, +6.3 ps hold at
+       FF, run *Dense grid, slew margin and swap ECO*)
    * - Bins gated by their write enable put the 16-bit compare into a gate
        enable.
      - low

@@ -656,9 +656,26 @@ design gave 51,514 cells at ``NUM_EVENTS`` = 8 and 48,966 at 7 (run record
 the nearer of the two. A scan flip-flop is 0.3645 um2 and
 other cells average about 0.09 um2, so we expect 6,500 to 7,500 um2 of cells
 plus 936 um2 of SRAM (four of 8.36 x 28 um). At 48% starting utilization this
-gives a core of about 16,500 um2, near 182 x 91 um at 2:1. The outline is
-computed by the floorplan script from the synthesized area and is fixed at RTL
-freeze.
+gives a core of about 16,500 um2, near 182 x 91 um at 2:1. The floorplan
+script computed the outline from the synthesized area, and it is now fixed
+(see RTL freeze below).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 3acea7a, the last change to ``rtl/``
+(``NUM_EVENTS`` = 7). The first full pass to GDS and its sign-off run called
+for no RTL change: the two checks that failed there, static IR drop and the
+slew of the ``scan_en`` tree, have physical causes and physical fixes. The
+outline at 48% starting utilization and 2:1 is fixed with the RTL:
+
+- core 177.822 x 89.100 um (15,843.9 um2), from (2.160, 2.160) um;
+- die 182.142 x 93.420 um (17,015.7 um2).
+
+The floorplan check (``scripts/check_floorplan.py``, in ``make ci``) fails a
+placement whose die or core differs from these. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in
+the run records with that reason.
 
 Placement
 ~~~~~~~~~

@@ -103,16 +103,17 @@ sources:
 
    * - Grid
      - worst VDD drop
-   * - as routed (``flow/pdn.tcl``)
+   * - as routed (the first grid)
      - 6.26% (the same as sign-off's)
    * - denser M5, M7, M8 and M9
      - 1.29%
    * - and M5 over the SRAMs
      - 1.13%
-   * - and M6 at 2.7 um (``flow/pdn_dense.tcl``)
+   * - and M6 at 2.7 um (the dense grid)
      - 0.77%
 
-The grid of ``flow/pdn_dense.tcl`` and a 20% slew margin for repair were
+The dense grid (then ``flow/pdn_dense.tcl``, since made ``flow/pdn.tcl``)
+and a 20% slew margin for repair were
 then given to a second run from the floorplan (flow variant ``pdn2``). On
 that run's global-route database, with the instance powers of this run's
 sign-off, the same analysis read 0.76% on VDD and 0.61% on VSS. The run's

@@ -71,3 +71,25 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 55,178 (53.2%, 7,435.6 um2 of cells)
      - *First full pass to GDS*
+   * - dense grid, global route
+     - 415622e
+     - global route and repair
+     - +1.2 (read with ``scan_en`` held at 0 on a copy of the global-route
+       database)
+     - not read
+     - +14.6
+     - 0
+     - not routed
+     - not read
+     - *Dense grid, slew margin and swap ECO*
+   * - dense grid, sign-off
+     - 415622e, ECO stage of 099f4cf
+     - GDS after the swap ECO, whole sign-off (FAIL: clocks, 0.012 ps of
+       clock slew; OPEN with it pending)
+     - +47.9 (extracted)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (drc check)
+     - 55,326 (53.2%, 7,436.3 um2 of cells)
+     - *Dense grid, slew margin and swap ECO*
