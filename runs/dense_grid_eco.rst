@@ -145,3 +145,12 @@ all nine chains and the four-state reset check pass. Standard-cell power
    :width: 600
 
 The routed block (signal wires, supplies hidden). SRAMs at the east edge.
+
+Hand-off views
+--------------
+
+``make views`` ran on this layout. ``flow/write_views.tcl`` wrote the slow
+and fast Liberty views in sessions of their own, without the ports' driving
+cell: the first timing value under ``det_start`` reads 179.0 ps in the slow
+view and 134.1 ps in the fast one, against 211.4 ps in the slow view that
+the stock ``generate_abstract`` wrote with the driver in place.
