@@ -154,3 +154,14 @@ and fast Liberty views in sessions of their own, without the ports' driving
 cell: the first timing value under ``det_start`` reads 179.0 ps in the slow
 view and 134.1 ps in the fast one, against 211.4 ps in the slow view that
 the stock ``generate_abstract`` wrote with the driver in place.
+
+``make signoff``
+----------------
+
+On the same checkout, ``make signoff`` found every flow stage's inputs
+unchanged, ran the whole sign-off run (``SIGNOFF OPEN lancetfish_ppp (not
+signed off): 28 passed; open: clocks``, the record check passing against
+``runs/signoff.csv``) and then the own checks: shift timing, layout figures,
+scan flush, four-state reset and power all printed PASS, and the own
+checks' tests passed (9 of 9). The target itself
+fails, as it must until sign-off reads ``SIGNOFF PASS``.
