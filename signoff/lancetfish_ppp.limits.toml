@@ -78,3 +78,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 88
+
+# OUTLINE
+# Fixed at RTL freeze: 48% starting utilization at 2:1 gives a die of 182.142 x 93.420 um.
+[[goal]]
+figure = "die_area_um2"
+max = 17016
