@@ -19,19 +19,21 @@ RESULTS := $(WORK_HOME)/results/asap7/lancetfish_ppp/$(FLOW_VARIANT)
 STAMPS  := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 SYNTH_INPUTS     = $(RTL) flow/config.mk flow/lancetfish_ppp.sdc constraints/common.tcl
-FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/timing_checks.tcl \
-                   flow/hooks/post_floorplan.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
+                   flow/timing_checks.tcl flow/hooks/post_floorplan.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clone_gates.tcl \
+                   flow/hooks/post_global_place_skip_io.tcl flow/hooks/post_global_place.tcl \
                    flow/hooks/post_detail_place.tcl
-CTS_INPUTS       = $(STAMPS)/place flow/hooks/post_cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts
-FINAL_INPUTS     = $(STAMPS)/route flow/eco.tcl flow/hooks/pre_final_report.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/sram_clock.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts flow/hooks/pre_global_route.tcl
+FINAL_INPUTS     = $(STAMPS)/route flow/eco.tcl
 
-# A stage runs again when the content of its inputs, the settings above or an earlier stage change.
+# A stage runs again when the content of its inputs, its own commands, the settings above or an
+# earlier stage change. The commands are written out beside the stamp and hashed with the inputs.
 # $(call stage,NAME,INPUTS,COMMANDS)
 define stage
-@mkdir -p $(STAMPS)
-@hash=$$( { echo '$(DONT_USE) $(RTL)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+$(shell mkdir -p $(STAMPS))$(file >$(STAMPS)/$(1).recipe,$(3))
+@hash=$$( { echo '$(DONT_USE) $(RTL)'; cat $(STAMPS)/$(1).recipe $(2); } | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
   echo "$(1): inputs unchanged"; \
 else \
@@ -101,7 +103,8 @@ check-floorplan: place
 # The model's tests, the power script's report checks, and the floorplan check's own test,
 # which needs the placed database
 model-test: place
-	python3 -m pytest -q tests/test_model.py tests/test_power.py tests/test_check_floorplan.py
+	python3 -m pytest -q tests/test_model.py tests/test_power.py tests/test_check_floorplan.py \
+	  tests/test_timing_triage.py
 
 ci: bench mutants coverage place check-floorplan early model-test
 
@@ -117,6 +120,14 @@ image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl STAGE_DB=$(STAGE) \
 	  IMAGE_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/$(STAGE).png \
 	  RUN_LOG_NAME_STEM=image_$(STAGE)
+
+# Clock insertion, spread, clock-pin slew and tree cells of a saved stage at one corner:
+# make clock-report STAGE=4_cts CORNER_NAME=slow
+CORNER_NAME ?= slow
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl STAGE_DB=$(STAGE) CORNERS=$(CORNER_NAME) \
+	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/clock_$(STAGE)_$(CORNER_NAME).txt \
+	  RUN_LOG_NAME_STEM=clock_$(STAGE)_$(CORNER_NAME)
 
 # OWN LAYOUT CHECKS
 # Each runs on the final database in a session of one corner.
@@ -165,10 +176,11 @@ own-test:
 	python3 -m pytest -q tests/test_shift_timing.py tests/test_layout_figures.py tests/test_scan_shift.py tests/test_reset_xcheck.py
 
 # POWER
-# Standard-cell power of the final layout for the workload, idle and inner-zone runs, SRAMs apart
+# Standard-cell power of the final layout for the workload, idle and inner-zone runs, SRAMs apart,
+# with a report of each load in the hand-off folder
 .PHONY: power
 power:
-	python3 scripts/power.py
+	python3 scripts/power.py --reports $(HANDOFF)/power
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, gathered in build/handoff.
@@ -182,6 +194,22 @@ views: final
 	$(MAKE) --no-print-directory views-corner CORNER_NAME=fast
 	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)
+	$(MAKE) --no-print-directory check-views
+
+# Each view loaded by the tool that reads it, and the timing views' port arcs beside sign-off's
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(SIGNOFF_OUT)/lancetfish_ppp --work build/views_check
+	python3 -m pytest -q tests/test_check_views.py
+
+# TIMING TRIAGE
+# Failing and near-critical endpoints of sign-off's path reports, as a table for the run records:
+# make triage TRIAGE_ARGS='--near 30 --format simple'
+SIGNOFF_TIMING := $(SIGNOFF_OUT)/lancetfish_ppp/timing
+.PHONY: triage
+triage:
+	python3 scripts/timing_triage.py $(TRIAGE_ARGS) \
+	  $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(SIGNOFF_TIMING)/$(mode)/$(corner)/$(check).rpt)))
 
 views-corner:
 	mkdir -p $(HANDOFF)

@@ -52,24 +52,45 @@ export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 export MAX_ROUTING_LAYER  = M7
 
+# Wire estimates fitted to the extraction of a routed run (scripts/fit_layer_rc.py)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # PLACE
 export PLACE_DENSITY                  = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export SKIP_REPORT_METRICS            = 1
 # Repair aims 20% under each slew limit: on the first full pass, extraction read the scan_en
 # tree 24% slower than the estimate that repair had left it at.
 export SLEW_MARGIN                    = 20
 
+# Registers behind one clock gate that spread wider than this (um) get a gate for each strip
+export GATE_SPAN                      = 30
+
 # CTS
+# One buffer size below the root, leaf clusters of at most 16 flip-flops within 20 um, and the
+# gated trees balanced level by level against the free ones.
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+# Leaves whose registers spread wider than this (um) are split after the build
+export LEAF_SPAN   = 20
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                     -sink_clustering_size 16 -sink_clustering_max_diameter 20
 # The SDC is read again once the tree is built, so that the port budgets follow it; the hook repairs timing after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+# What the fitted estimate still leaves between global route and extraction on the crossbar's nets
+export SETUP_SLACK_MARGIN     = 20
 
 # ROUTE
 export MIN_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 
 # FINAL
 export GDS_ALLOW_EMPTY    = fakeregfile.*
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
+# Static IR drop is sign-off's, fed at the M9 pins with 2 mW for each SRAM. The flow's own analysis
+# can take neither, so it is left out of the flow's reports.
+export PWR_NETS_VOLTAGES  =
+export GND_NETS_VOLTAGES  =

@@ -1,0 +1,1 @@
+source $::env(PPP_FLOW)/clone_gates.tcl
