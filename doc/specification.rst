@@ -644,6 +644,56 @@ final layout with ``scan_en`` free, at SS and FF with the 5% derates
 (``scripts/shift_timing.tcl``). Any violation or unclocked flip-flop fails
 it.
 
+Clock tree
+----------
+
+``clk_core`` enters at the west edge and reaches about 5,750 register and
+SRAM clock pins spread over the 178 x 89 um core, behind some 240 clock
+gates. ``clk_ring`` reaches 81 registers at the south edge and is not
+critical. The targets below follow from the block's size and the stage
+budget (see *Timing budgets*).
+
+- Clock slew at every register clock pin at most 50 ps at TT after
+  extraction, against sign-off's 60 ps. The flow sees only SS and FF and
+  estimates before routing, so it aims at 55 ps at SS. A BUFx12 drives a
+  leaf of 16 scan flip-flops (about 10 fF of pins) and up to 20 um of wire
+  well inside that, so leaves are held to 20 um.
+- Insertion at SS about 400 ps and at FF about 250 ps. From the west pin to
+  the east SRAMs is about 180 um of trunk, four or five buffer levels
+  (about 45 ps each at SS with their wire), a clock gate and a leaf.
+- Skew within one gated branch at most 20 ps, and across all register pins
+  at most 80 ps at SS. Every picosecond between a launch and a capture
+  register comes out of the 800 ps stage, and hold repair pays for the rest.
+- Port registers within sign-off's window of 30 ps about the mean.
+
+The tree is built as follows (``flow/config.mk``, CTS):
+
+- Clock gates are placed among their flip-flops. After global placement,
+  a gate whose registers spread wider than 30 um is cloned, one gate for
+  each group of registers (split at the median of the longer side until
+  every group fits), and each gate stands at the centre of its group
+  (``flow/clone_gates.tcl``). Below a gate there is then at most one leaf
+  level, so a gated branch differs from a free one by about the gate's own
+  delay.
+- The builder uses BUFx12 below a BUFx24 root, sink clusters of at most 16
+  flip-flops within 20 um, and balances gated levels against free ones.
+  It stops dividing a sparse tree at 15 sinks whatever their spread, so a
+  leaf wider than 20 um is split afterwards into sibling buffers driven from
+  the same input (``flow/split_leaves.tcl``).
+- The SRAMs are not on a macro tree of their own. Their clock pins leave the
+  net before the build, and each SRAM then gets its own BUFx12 beside its
+  pins, driven from the branch of the nearest ungated register leaf
+  (``flow/sram_clock.tcl``). The SRAMs are therefore clocked with the
+  ungated registers, about one gate delay ahead of the gated registers that
+  write them. That costs the write paths part of their stage, which they
+  can spare, and gives the SRAM data inputs hold margin.
+- The tree's wire estimate is the clock nets' own figure from extraction
+  (37 ohm/um and 0.17 fF/um over clock nets longer than 30 um, vias
+  included), not a single layer's. The router takes clock nets on M4 to M7,
+  but the leaves reach their pins on M2 and M3.
+
+The run records give the figures of each run against these targets.
+
 Floorplan and power grid
 ------------------------
 
