@@ -59,7 +59,25 @@ module lancetfish_ppp_tb;
   real    core_period = 1.0;
   real    core_period_run = 1.0;
   real    ring_period = 10.03;  // drifts 0.3% against clk_core to sweep the phase
+  real    ring_start_ns = 0.0;
   real    watchdog_ns = 2.5e5;
+
+  // SEED
+  int unsigned seed = 1;
+  int unsigned rand_state = 32'h2545_f491;
+
+  // xorshift32, repeatable from the seed
+  function automatic int unsigned rand_next();
+    rand_state ^= rand_state << 13;
+    rand_state ^= rand_state >> 17;
+    rand_state ^= rand_state << 5;
+    return rand_state;
+  endfunction
+
+  function automatic int rand_below(input int limit);
+    int unsigned bound = limit;
+    return int'(rand_next() % bound);
+  endfunction
 
   function automatic void fail(input string why);
     if (!failed) begin
@@ -81,7 +99,8 @@ module lancetfish_ppp_tb;
   end
 
   initial begin
-    #3.3;
+    wait (ring_start_ns > 0.0);
+    #(ring_start_ns);
     while (!finished) #(ring_period / 2.0) clk_ring = ~clk_ring;
   end
 
@@ -178,8 +197,15 @@ module lancetfish_ppp_tb;
   int      core_pulse_len = 0;
   int      core_pulse_segment = -1;
   int      core_pulse_left = 0;
+  bit      core_pulse_ring = 1'b0;  // rst_ring_n falls with rst_core_n
   bit      core_in_reset = 1'b1;
   longint  core_reset_fall = 0;
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
+  realtime core_edge_time = 0;
+
+  bit      noise_on = 1'b0;
+  bit      core_unchecked = 1'b0;
 
   bit      seg_req = 1'b0;
   int      seg_req_id = -1;
@@ -289,6 +315,7 @@ module lancetfish_ppp_tb;
         core_in_reset = 1'b1;
         core_reset_fall = core_cycle;
         have_last = 1'b0;
+        core_unchecked = 1'b0;
         if (chk_on) begin
           chk_on = 1'b0;
           seg_aborted = 1'b1;
@@ -341,7 +368,7 @@ module lancetfish_ppp_tb;
         last_data = cand_last[chk_winner];
         chk_on = 1'b0;
       end
-    end else begin
+    end else if (!core_unchecked) begin
       diff = out_compare('0, got, have_last, last_data);
       if (diff != "") fail($sformatf("core cycle %0d, no beat due: %s", core_cycle, diff));
     end
@@ -376,6 +403,13 @@ module lancetfish_ppp_tb;
       end
       play_ptr++;
       if (play_ptr == play_end) play_on = 1'b0;
+    end else if (noise_on) begin
+      // random beats that no output is checked against until the next core reset
+      det_valid = rand_below(8) != 0;
+      det_start = det_valid && rand_below(24) == 0;
+      det_bits = 4'(rand_next());
+      det_samples = rand_next();
+      core_unchecked = 1'b1;
     end else begin
       {det_valid, det_start, det_bits, det_samples} = '0;
     end
@@ -383,6 +417,7 @@ module lancetfish_ppp_tb;
 
   always @(posedge clk_core) begin
     bit released;
+    core_edge_time = $realtime;
     core_observe();
 
     // inputs change 40% into the cycle, as the input budget assumes
@@ -392,11 +427,18 @@ module lancetfish_ppp_tb;
     if (core_pulse_req) begin
       core_pulse_req = 1'b0;
       rst_core_n = 1'b0;
+      core_fall_time = $realtime;
       core_pulse_left = core_pulse_len;
+      noise_on = 1'b0;
+      if (core_pulse_ring) begin
+        core_pulse_ring = 1'b0;
+        ring_pin_fall();
+      end
     end else if (core_pulse_left > 0) begin
       core_pulse_left--;
       if (core_pulse_left == 0) begin
         rst_core_n = 1'b1;
+        core_rise_time = $realtime;
         released = 1'b1;
       end
     end
@@ -456,12 +498,21 @@ module lancetfish_ppp_tb;
   longint  ring_cycle = 0;
 
   bit      ring_pulse_req = 1'b0;
+  bit      ring_pulse_on = 1'b0;
   int      ring_pulse_len = 0;
-  int      ring_pulse_left = 0;
+  int      ring_pulse_left = 0;    // rising edges still to sample rst_ring_n low
   bit      ring_released_now = 1'b0;
+  bit      ring_edge_pending = 1'b0;
   longint  ring_reset_fall = 0;
   longint  ring_reset_rise = -100;
   longint  core_low_seen_ring = 0;   // last ring cycle that saw rst_core_n low
+
+  // Edge log, indexed like ring_cycle: entry c is the edge that samples what
+  // the bench drove in ring cycle c.
+  localparam int EDGE_LOG = 256;
+  realtime edge_time     [EDGE_LOG];
+  bit      edge_core_low [EDGE_LOG];
+  int      edge_phase    [EDGE_LOG];  // tenths of clk_core since its last rising edge
 
   typedef enum int {RX_ZERO, RX_FORWARD, RX_ANSWER, RX_SKIP} rx_kind_e;
 
@@ -594,6 +645,11 @@ module lancetfish_ppp_tb;
   always @(posedge clk_ring) begin
     rx_expect_t incoming;
     if (rst_core_n !== 1'b1) core_low_seen_ring = ring_cycle;
+    edge_time[ring_cycle % EDGE_LOG] = $realtime;
+    edge_core_low[ring_cycle % EDGE_LOG] = (rst_core_n !== 1'b1);
+    edge_phase[ring_cycle % EDGE_LOG] = int'($floor(($realtime - core_edge_time) / core_period * 10.0));
+    if (ring_pulse_left > 0 && rst_ring_n === 1'b0) ring_pulse_left--;
+    ring_edge_pending = 1'b1;
     incoming = rx_input(ring_cycle);
     rx_compare(rx_q1);
     rx_q1 = rx_q0;
@@ -601,22 +657,36 @@ module lancetfish_ppp_tb;
 
     #(ring_period * 0.4);
     ring_cycle++;
+    ring_edge_pending = 1'b0;
     ring_released_now = 1'b0;
     if (ring_pulse_req) begin
       ring_pulse_req = 1'b0;
-      rst_ring_n = 1'b0;
-      ring_reset_fall = ring_cycle;
-      ring_pulse_left = ring_pulse_len;
-    end else if (ring_pulse_left > 0) begin
-      ring_pulse_left--;
-      if (ring_pulse_left == 0) begin
-        rst_ring_n = 1'b1;
-        ring_reset_rise = ring_cycle;
-        ring_released_now = 1'b1;
-      end
+      ring_pin_fall();
+    end else if (ring_pulse_on && ring_pulse_left == 0) begin
+      ring_pulse_on = 1'b0;
+      rst_ring_n = 1'b1;
+      ring_reset_rise = ring_cycle;
+      ring_released_now = 1'b1;
     end
     -> ring_tick;
   end
+
+  // Drops rst_ring_n now, from either clock's process. ring_reset_fall is the
+  // ring cycle whose edge samples it first.
+  function automatic void ring_pin_fall();
+    rst_ring_n = 1'b0;
+    ring_reset_fall = ring_edge_pending ? ring_cycle + 1 : ring_cycle;
+    ring_pulse_left = ring_pulse_len;
+    ring_pulse_on = 1'b1;
+  endfunction
+
+  function automatic bit ring_pulse_busy();
+    return ring_pulse_req || ring_pulse_on;
+  endfunction
+
+  function automatic bit core_pulse_busy();
+    return core_pulse_req || core_pulse_left > 0;
+  endfunction
 
   initial begin
     rx_q0 = '{RX_SKIP, 1'b0, 8'd0, 0, -1};
@@ -627,12 +697,12 @@ module lancetfish_ppp_tb;
     repeat (cycles) @(ring_tick);
   endtask
 
-  // Pulls rst_ring_n low for exactly `cycles` clk_ring periods.
+  // Pulls rst_ring_n low for exactly `cycles` rising edges of clk_ring.
   task automatic ring_reset_pulse(input int cycles, input bit wait_end);
     ring_pulse_len = cycles;
     ring_pulse_req = 1'b1;
     if (wait_end) begin
-      while (ring_pulse_req || ring_pulse_left > 0) @(ring_tick);
+      while (ring_pulse_busy()) @(ring_tick);
     end
   endtask
 
@@ -640,6 +710,7 @@ module lancetfish_ppp_tb;
   logic [7:0] tx_bytes [32];
   int         fid_next = 1;
   longint     byte4_core_cycle = 0;
+  longint     frame_tick0 = 0;      // ring cycle of byte 0 of the last frame
   event       ring_byte3;
   logic [31:0] junk_state = 32'h1234_5678;
 
@@ -659,6 +730,7 @@ module lancetfish_ppp_tb;
       ring_in_valid = 1'b1;
       ring_in_data = tx_bytes[i];
       tx_fid = fid;
+      if (i == 0) frame_tick0 = ring_cycle;
       if (i == 3) -> ring_byte3;
       if (i == 4) byte4_core_cycle = core_cycle;
     end
@@ -1017,6 +1089,264 @@ module lancetfish_ppp_tb;
     return int'(ring_cycles * ring_period / core_period);
   endfunction
 
+  // RESET SWEEPS
+  // Each step sends a read or write while a reset falls `delay` cycles after
+  // an anchor edge (clk_core cycles for a core or joint reset, clk_ring cycles
+  // for a ring reset). The expected outcome follows from the pin levels that
+  // the bench saw at the ring edges that take the frame. Every boundary keeps
+  // a band of one ring edge or two clk_core cycles in which either outcome
+  // passes, so the bench does not depend on exact synchronizer depths.
+  typedef enum int {HIT_CORE, HIT_RING, HIT_BOTH} hit_e;
+
+  localparam int CORE_RESET_MIN = 32;  // clk_core cycles
+  localparam int RING_RESET_MIN = 8;   // clk_ring cycles
+
+  string sweep_trace;
+  int    sweep_counts [string];
+  bit    sweep_phase_seen [10];
+  int    sweep_traffic;  // steps whose reset met det_ traffic in flight
+  int    sweep_replays = 0;
+
+  function automatic string hit_name(input hit_e hit);
+    case (hit)
+      HIT_CORE: return "core";
+      HIT_RING: return "ring";
+      default:  return "joint";
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // shadow registers with more than one bit, so that three values differ
+  function automatic logic [7:0] random_sweep_address();
+    logic [7:0] addr;
+    do addr = 8'(rand_below(64)); while (!reg_is_shadow(addr) || addr == REG_CONTROL);
+    return addr;
+  endfunction
+
+  function automatic logic [15:0] random_value(input logic [7:0] addr, input logic [15:0] avoid_a,
+                                               input logic [15:0] avoid_b);
+    logic [15:0] value;
+    do value = 16'(rand_next()) & reg_mask(addr); while (value == avoid_a || value == avoid_b);
+    return value;
+  endfunction
+
+  task automatic random_load();
+    for (int a = 0; a < 64; a++) begin
+      if (reg_is_shadow(8'(a))) begin
+        shadow_model[a] = 16'(rand_next()) & reg_mask(8'(a));
+        ring_write(8'(a), shadow_model[a], $sformatf("random load of %02h", a));
+      end
+    end
+    check_shadow("random load");
+  endtask
+
+  task automatic sweep_step(input hit_e hit, input bit write, input int delay);
+    logic [7:0]  addr;
+    logic [15:0] reset_value;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] after_a;
+    logic [15:0] after_b;
+    logic [15:0] data_a;
+    logic [15:0] data_b;
+    logic [7:0]  status;
+    logic [15:0] rdata;
+    logic [1:0]  frame;
+    logic [3:0]  allow;
+    bit          answered;
+    bit          accepted;
+    bit          low_any;
+    bit          low_all;
+    bit          done_may;
+    bit          done_must;
+    bit          fresh_may;
+    bit          fresh_must;
+    bit          raise_may;
+    bit          raise_must;
+    realtime     request_time;
+    longint      c0;
+    string       what;
+    string       letter;
+
+    addr = random_sweep_address();
+    reset_value = reg_reset_value(addr);
+    old_value = random_value(addr, reset_value, reset_value);
+    new_value = random_value(addr, reset_value, old_value);
+    what = $sformatf("%s of %02h, %s reset %0d %s cycles after the anchor", access_name(write), addr,
+                     hit_name(hit), delay, (hit == HIT_RING) ? "clk_ring" : "clk_core");
+
+    // start state
+    if (hit != HIT_RING) noise_on = 1'b1;
+    if (hit == HIT_RING && !play_on && !chk_on && !seg_req) begin
+      if (seg_aborted) fail($sformatf("segment %0d was cut", seg_id));
+      seg_launch(0);
+      sweep_replays++;
+    end
+    ring_write(addr, old_value, {what, ", set-up write"});
+    ring_wait(2);
+
+    // A ring reset acts at clk_ring edges only, so its steps are whole
+    // clk_ring cycles. Each step waits for its own clk_core phase instead,
+    // which the 0.3% drift reaches within 34 clk_ring cycles.
+    if (hit == HIT_RING) begin
+      do @(ring_tick); while (edge_phase[(ring_cycle - 1) % EDGE_LOG] != (delay * 7 + (write ? 5 : 0)) % 10);
+    end else begin
+      @(ring_tick);
+    end
+    fork
+      begin
+        ring_wait((hit == HIT_RING) ? 5 : 1);
+        issue_allow = ALLOW_DONE | ALLOW_ERROR;
+        issue_check = 1'b0;
+        issue_what = what;
+        ring_frame(8'd0, write ? CMD_WRITE : CMD_READ, addr, new_value, 6, status, rdata, answered);
+      end
+      begin
+        ring_pulse_len = RING_RESET_MIN;
+        if (hit == HIT_RING) ring_wait(delay);
+        else core_wait(delay);
+        sweep_traffic += int'(play_on || chk_on || noise_on);
+        if (hit == HIT_RING) begin
+          ring_reset_pulse(RING_RESET_MIN, 1'b0);
+        end else begin
+          core_pulse_ring = (hit == HIT_BOTH);
+          core_reset_pulse(CORE_RESET_MIN, -1, 1'b0);
+        end
+      end
+    join
+    while (core_pulse_busy() || ring_pulse_busy()) @(ring_tick);
+    ring_wait((hit == HIT_CORE) ? 3 : 8);
+
+    // where the pins were seen
+    c0 = frame_tick0;
+    request_time = edge_time[(c0 + 5) % EDGE_LOG];
+    low_any = 1'b0;
+    low_all = 1'b1;
+    for (int i = 1; i <= 3; i++) begin
+      low_any |= edge_core_low[(c0 + i) % EDGE_LOG];
+      low_all &= edge_core_low[(c0 + i) % EDGE_LOG];
+    end
+    if (hit == HIT_RING) begin
+      low_any = 1'b0;
+      low_all = 1'b0;
+    end
+    done_may   = (hit == HIT_RING) || request_time < core_fall_time + 2.0 * core_period;
+    done_must  = (hit == HIT_RING) || request_time < core_fall_time - 2.0 * core_period;
+    fresh_may  = (hit != HIT_RING) && request_time > core_rise_time - 1.0 * core_period;
+    fresh_must = (hit != HIT_RING) && request_time > core_rise_time + 4.0 * core_period;
+    raise_may  = ((hit == HIT_CORE) || ring_reset_fall >= c0 + 1) && !low_all;
+    raise_must = ((hit == HIT_CORE) || ring_reset_fall >= c0 + 3) && !low_any;
+    sweep_phase_seen[edge_phase[(c0 + 5) % EDGE_LOG]] = 1'b1;
+
+    // frame status
+    frame = status[1:0];
+    accepted = answered && frame == FRAME_ACCEPTED;
+    if (hit == HIT_CORE && !answered) fail({what, ": frame got no answer"});
+    if (answered) begin
+      if (frame == FRAME_IN_RESET && !low_any) fail({what, ": answered 'core in reset' with the pin high"});
+      if (frame == FRAME_ACCEPTED && low_all) fail({what, ": accepted while the ring side saw the core reset"});
+      if (frame != FRAME_ACCEPTED && frame != FRAME_IN_RESET) fail($sformatf("%s: answered %02h", what, status));
+    end
+    if (answered && !accepted) letter = "R";
+    else if (!answered) letter = "C";
+    else if (hit != HIT_CORE) letter = "A";
+
+    // result of the access
+    if (hit == HIT_CORE && accepted) begin
+      allow = '0;
+      if (done_may || fresh_may) allow |= ALLOW_DONE;
+      if (!done_must && !fresh_must) allow |= ALLOW_ERROR;
+      data_a = done_may ? old_value : reset_value;
+      data_b = fresh_may ? reset_value : old_value;
+      if (!pend_valid || pend_what != what) fail({what, ": accepted access not tracked"});
+      pend_allow = allow;
+      pend_check = !write;
+      pend_expect_a = data_a;
+      pend_expect_b = data_b;
+    end
+    if (hit != HIT_CORE) ring_forget();
+
+    // register afterwards
+    if (hit == HIT_RING) begin
+      after_a = old_value;
+      after_b = old_value;
+      if (write && raise_may && (accepted || !answered)) after_b = new_value;
+      if (write && raise_must && accepted) after_a = new_value;
+    end else begin
+      after_a = reset_value;
+      after_b = reset_value;
+      if (write && raise_may && fresh_may && (accepted || !answered)) after_b = new_value;
+      if (write && raise_must && fresh_must && accepted) after_a = new_value;
+    end
+    ring_issue(CMD_READ, addr, 16'h0000, ALLOW_DONE, 1'b1, after_a, after_b, {what, ", read back"}, frame);
+    if (frame != FRAME_ACCEPTED) fail($sformatf("%s, read back: frame status %0d", what, frame));
+
+    if (hit == HIT_CORE && accepted) begin
+      if (last_result == RESULT_ERROR) letter = "E";
+      else if (done_may) letter = "D";
+      else letter = "F";
+    end
+    sweep_trace = {sweep_trace, letter};
+
+    // model of the shadow set
+    if (hit != HIT_RING) shadow_model_reset();
+    if (after_a != after_b) begin
+      ring_fetch();
+      shadow_model[addr] = last_rdata;
+      if (last_rdata == new_value) letter = {letter, " written"};
+    end else begin
+      shadow_model[addr] = after_a;
+      if (write && after_a == new_value) letter = {letter, " written"};
+    end
+    if (sweep_counts.exists(letter)) sweep_counts[letter]++;
+    else sweep_counts[letter] = 1;
+  endtask
+
+  // Steps the reset through delays first to last, and checks that the
+  // outcomes of a core reset keep their order as the reset moves later.
+  task automatic reset_sweep(input hit_e hit, input bit write, input int first, input int last);
+    string order;
+    string summary;
+    int    rank;
+    int    previous;
+    int    phases;
+
+    sweep_trace = "";
+    sweep_traffic = 0;
+    sweep_counts.delete();
+    foreach (sweep_phase_seen[i]) sweep_phase_seen[i] = 1'b0;
+    for (int delay = first; delay <= last; delay++) sweep_step(hit, write, delay);
+    ring_fetch();
+
+    // done after the reset, core in reset, error, done before the reset
+    order = "FRED";
+    previous = 0;
+    if (hit == HIT_CORE) begin
+      for (int i = 0; i < sweep_trace.len(); i++) begin
+        rank = -1;
+        for (int j = 0; j < 4; j++) if (sweep_trace[i] == order[j]) rank = j;
+        if (rank < previous) begin
+          fail($sformatf("%s reset sweep of %ss: outcome '%s' at delay %0d after '%s' (trace %s)",
+                         hit_name(hit), access_name(write), sweep_trace.substr(i, i), first + i,
+                         sweep_trace.substr(i - 1, i - 1), sweep_trace));
+        end
+        previous = rank;
+      end
+    end
+
+    summary = "";
+    foreach (sweep_counts[key]) summary = {summary, $sformatf(" %s %0d,", key, sweep_counts[key])};
+    phases = 0;
+    foreach (sweep_phase_seen[i]) phases += int'(sweep_phase_seen[i]);
+    $display("%s: %s reset, %ss, delays %0d to %0d:%s traffic in flight %0d, clk_core phases %0d of 10",
+             test_name, hit_name(hit), access_name(write), first, last, summary, sweep_traffic, phases);
+    $display("  %s", sweep_trace);
+  endtask
+
   // RUNS
   task automatic run_generic(input bit figures, input bit readback);
     int active;
@@ -1329,8 +1659,6 @@ module lancetfish_ppp_tb;
     bit          answered;
     int          reset_at;
     int          lead;
-    int          outcome_done;
-    int          outcome_error;
 
     program_set(0);
     apply_request(1'b1);
@@ -1369,35 +1697,13 @@ module lancetfish_ppp_tb;
     check_shadow("shadow after a core reset");
     check_apply_state(APPLY_IDLE, "APPLY after a core reset");
 
-    // core reset at every stage of a read crossing
-    outcome_done = 0;
-    outcome_error = 0;
-    for (int offset = 0; offset < 48; offset += 3) begin
-      marker = 16'h0040 + 16'(offset);
-      ring_write_sync(REG_H0 + 3, marker, ALLOW_DONE, "marker write");
-      fork
-        ring_issue(CMD_READ, REG_H0 + 3, 16'h0000, ALLOW_DONE | ALLOW_ERROR, 1'b1, marker, marker,
-                   $sformatf("read with a core reset %0d cycles after byte 4", offset), frame);
-        begin
-          @(ring_byte3);
-          core_wait(ring_to_core_cycles(1.0) + offset);
-          core_reset_pulse(40, -1, 1'b0);
-        end
-      join
-      if (frame != FRAME_ACCEPTED) fail("read before a core reset not accepted");
-      while (core_pulse_left > 0 || core_pulse_req) @(ring_tick);
-      ring_wait(3);
-      for (int tries = 0; tries < 20 && pend_valid; tries++) begin
-        ring_frame(8'd0, CMD_NOP, 8'd0, 16'h0000, 6, status, rdata, answered);
-        if (!answered) fail("nop after a core reset got no answer");
-      end
-      if (pend_valid) fail("read crossing a core reset never returned a result");
-      if (last_result == RESULT_DONE) outcome_done++;
-      else outcome_error++;
-      ring_read_expect(REG_H0 + 3, 16'h0000, "H3 after a core reset");
-      ring_fetch();
-    end
-    $display("reset_core: reads crossing a core reset: %0d done, %0d error", outcome_done, outcome_error);
+    // core reset at every clk_core cycle of a read's and a write's crossing
+    random_load();
+    reset_sweep(HIT_CORE, 1'b0, 0, 127);
+    reset_sweep(HIT_CORE, 1'b1, 0, 127);
+    check_shadow("shadow after the core reset sweeps");
+    check_counters_zero("counters after the core reset sweeps");
+    check_apply_state(APPLY_IDLE, "APPLY after the core reset sweeps");
 
     // beats taken at edges 1 to 4 after the release are ignored
     for (int g = 1; g < num_segments; g++) begin
@@ -1429,7 +1735,6 @@ module lancetfish_ppp_tb;
     logic [15:0] marker;
     bit          answered;
     int          fid;
-    int          lost;
 
     program_set(0);
     apply_request(1'b1);
@@ -1443,7 +1748,7 @@ module lancetfish_ppp_tb;
     ring_wait(2);
     ring_frame(8'd0, CMD_WRITE, REG_H0 + 6, ~marker, 12, status, rdata, answered);
     if (answered) fail("frame cut by a ring reset was answered");
-    while (ring_pulse_left > 0) @(ring_tick);
+    while (ring_pulse_busy()) @(ring_tick);
     ring_forget();
     ring_wait(10);
     ring_read_expect(REG_H0 + 6, marker, "H6 after a frame cut by a ring reset");
@@ -1464,104 +1769,42 @@ module lancetfish_ppp_tb;
     ring_read_expect(REG_H0 + 6, marker, "H6 after a frame at the ring reset release");
     ring_fetch();
 
-    // reset at every stage of a read crossing; the result is lost
-    lost = 0;
-    for (int offset = 0; offset < 12; offset++) begin
-      issue_allow = ALLOW_DONE;
-      issue_check = 1'b1;
-      issue_expect_a = marker;
-      issue_expect_b = marker;
-      issue_what = $sformatf("read cut by a ring reset %0d cycles after byte 4", offset);
-      fork
-        ring_frame(8'd0, CMD_READ, REG_H0 + 6, 16'h0000, 6, status, rdata, answered);
-        begin
-          @(ring_byte3);
-          ring_wait(1 + offset);
-          ring_reset_pulse(8, 1'b0);
-        end
-      join
-      if (answered && status[1:0] != FRAME_ACCEPTED) fail("read before a ring reset not accepted");
-      while (ring_pulse_req || ring_pulse_left > 0) @(ring_tick);
-      if (pend_valid) lost++;
-      ring_forget();
-      ring_wait(8);
-      // a nop sees no result: the tracker fails on any
-      ring_nop();
-      ring_read_expect(REG_H0 + 6, marker, "H6 after a ring reset");
-      ring_fetch();
-    end
-    $display("reset_ring: %0d of 12 reads were answered before their reset", lost);
+    // ring reset at every clk_ring cycle of a read's and a write's crossing
+    check_apply_state(APPLY_IDLE, "APPLY before the ring reset sweeps");
+    random_load();
+    reset_sweep(HIT_RING, 1'b0, 0, 13);
+    reset_sweep(HIT_RING, 1'b1, 0, 13);
+    check_shadow("shadow after the ring reset sweeps");
 
+    // segment 0 plays once more whenever a ring reset step finds it ended
     seg_wait();
     if (seg_aborted) fail("segment 0 was cut");
-    check_counters(TAB_COUNTERS, "counters after traffic across ring resets");
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      ring_read_expect(REG_CNT0 + 8'(i), 16'(table_mem[TAB_COUNTERS + i] * (sweep_replays + 1)),
+                       $sformatf("counter %02h after %0d plays of segment 0", REG_CNT0 + 8'(i), sweep_replays + 1));
+    end
+    ring_fetch();
   endtask
 
   task automatic run_reset_both();
-    logic [7:0]  status;
-    logic [15:0] rdata;
-    logic [15:0] marker;
-    bit          answered;
-    bit          core_hit;
-    bit          ring_hit;
-    string       kind_name;
-    int          outcomes [4];
-
     program_set(0);
     apply_request(1'b1);
     seg_play(0);
     check_counters(TAB_SEG_BASE + SEG_COUNTERS, "counters before the resets");
-    foreach (outcomes[i]) outcomes[i] = 0;
 
-    for (int kind = 0; kind < 3; kind++) begin
-      core_hit = (kind != 1);
-      ring_hit = (kind != 0);
-      kind_name = (kind == 0) ? "core" : (kind == 1) ? "ring" : "both";
-      for (int offset = 0; offset < 15; offset++) begin
-        marker = 16'h0010 * 16'(kind + 1) + 16'(offset);
-        ring_write_sync(REG_H0 + 2, marker, ALLOW_DONE, "marker write");
-        issue_allow = ALLOW_DONE | ALLOW_ERROR;
-        issue_check = 1'b1;
-        issue_expect_a = marker;
-        // a request raised only after a short core reset is a fresh access of the reset value
-        issue_expect_b = (core_hit && offset <= 4) ? reg_reset_value(REG_H0 + 2) : marker;
-        issue_what = $sformatf("read with a %s reset %0d ring cycles into its frame", kind_name, offset);
-        fork
-          ring_frame(8'd0, CMD_READ, REG_H0 + 2, 16'h0000, 6, status, rdata, answered);
-          begin
-            ring_wait(offset);
-            if (ring_hit) ring_reset_pulse(8, 1'b0);
-            if (core_hit) begin
-              @(core_tick);
-              core_reset_pulse(32, -1, 1'b0);
-            end
-          end
-        join
-        while (core_pulse_req || core_pulse_left > 0 || ring_pulse_req || ring_pulse_left > 0) @(ring_tick);
-        ring_wait(10);
-        if (ring_hit) ring_forget();
-        if (answered && status[1:0] <= 2'd2) outcomes[status[1:0]]++;
-        else outcomes[3]++;
-        ring_fetch();
-
-        // a correct access afterwards
-        ring_read_expect(REG_INFO, INFO_VALUE, $sformatf("INFO after a %s reset", kind_name));
-        ring_write_sync(REG_H0 + 2, ~marker, ALLOW_DONE, $sformatf("write after a %s reset", kind_name));
-        ring_read_expect(REG_H0 + 2, ~marker & 16'h00ff, $sformatf("read back after a %s reset", kind_name));
-        if (core_hit) begin
-          ring_read_expect(REG_F0, 16'd16, "F0 after a core reset");
-          ring_read_expect(REG_CNT0, 16'h0000, "CNT_CODEWORDS after a core reset");
-          ring_read_expect(REG_APPLY, {14'd0, APPLY_IDLE}, "APPLY after a core reset");
-        end
-        ring_fetch();
-      end
-    end
-    $display("reset_both: frames hit by a reset answered accepted %0d, busy %0d, core in reset %0d, not at all %0d",
-             outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    // both resets fall together at every clk_core cycle of a crossing
+    random_load();
+    reset_sweep(HIT_BOTH, 1'b0, 0, 127);
+    reset_sweep(HIT_BOTH, 1'b1, 0, 127);
+    check_shadow("shadow after the joint reset sweeps");
+    check_counters_zero("counters after the joint reset sweeps");
+    check_apply_state(APPLY_IDLE, "APPLY after the joint reset sweeps");
 
     // the active copies are back at their reset values
-    core_reset_pulse(32, -1, 1'b1);
-    ring_reset_pulse(8, 1'b1);
+    ring_pulse_len = RING_RESET_MIN;
+    core_pulse_ring = 1'b1;
+    core_reset_pulse(CORE_RESET_MIN, -1, 1'b0);
+    while (core_pulse_busy() || ring_pulse_busy()) @(ring_tick);
     ring_wait(10);
     check_counters_zero("counters after both resets");
     seg_play(1);
@@ -1588,7 +1831,18 @@ module lancetfish_ppp_tb;
     if (core_period <= 0.0) fail("+period_ns=<real> missing or not positive");
     core_period_run = core_period;
 
-    // the longest run takes about 60 us at 1 ns
+    // Reset runs start clk_ring at a random phase. The start is 0.3 ns plus a
+    // multiple of 10 ps, which keeps every rising clk_ring edge 5 ps off the
+    // 10 ps grid of the clk_core edges and the bench's input changes.
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rand_state = (seed * 32'h9e37_79b9) ^ 32'h2545_f491;
+    if (rand_state == 0) rand_state = 32'h2545_f491;
+    repeat (4) void'(rand_next());
+    if (test_name.substr(0, 5) == "reset_") ring_start_ns = 0.3 + 0.01 * real'(rand_below(1000));
+    else ring_start_ns = 3.3;
+    $display("%s: seed %0d, clk_ring starts at %0.3f ns", test_name, seed, ring_start_ns);
+
+    // the longest run, reset_both, takes about 130 us at 1 ns
     watchdog_ns = 1.5e5 + 1.0e5 * core_period;
 
     if (test_name != "ring") load_cases(run_index);
@@ -1621,6 +1875,7 @@ module lancetfish_ppp_tb;
     core_wait(100);
     ring_wait(4);
     if (pend_valid) fail($sformatf("%s: result still outstanding at the end", pend_what));
+    if (noise_on || core_unchecked) fail("random traffic was never cut by a core reset");
     $display("ring: %0d results returned, %0d busy answers, %0d refused, %0d errors",
              results_returned, busy_answers, refused_results, error_results);
     $display("BENCH PASS");
