@@ -154,10 +154,13 @@ layout-figures-corner:
 # Each step runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = shift-timing layout-figures scan-shift reset-xcheck power own-test
 
+# After a change that moves the main figures, RECORD=--record renews runs/signoff.csv, which is then
+# committed with the run record.
+RECORD ?=
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/lancetfish_ppp > $(SIGNOFF_OUT)/signoff.txt 2>&1 || status=1; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/lancetfish_ppp > $(SIGNOFF_OUT)/signoff.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/signoff.txt; \
 	tail -n 1 $(SIGNOFF_OUT)/signoff.txt | grep -q '^SIGNOFF PASS' || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
