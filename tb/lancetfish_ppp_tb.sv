@@ -1401,6 +1401,19 @@ module lancetfish_ppp_tb;
     ring_read_expect(REG_CNT0 + 3, 16'h0000, "CNT_SHORT after its clear");
     ring_read_expect(REG_CNT0 + 4, table_mem[TAB_COUNTERS + 4][15:0], "CNT_DROPPED after the clear of CNT_SHORT");
     ring_fetch();
+
+    // then CNT_DROPPED, with beats dropped during the run
+    if (table_mem[TAB_COUNTERS + 4] == 0) fail("framing run drops no beat");
+    ring_write_sync(REG_CNT0 + 4, 16'h0000, ALLOW_DONE, "clear of CNT_DROPPED");
+    ring_read_expect(REG_CNT0 + 4, 16'h0000, "CNT_DROPPED after its clear");
+    ring_read_expect(REG_CNT0, table_mem[TAB_COUNTERS][15:0], "CNT_CODEWORDS after the clear of CNT_DROPPED");
+    ring_fetch();
+
+    // and the decision counters
+    for (int i = 0; i < 3; i++) begin
+      ring_write_sync(REG_CNT0 + 8'(i), 16'hffff, ALLOW_DONE, $sformatf("clear of counter %02h", REG_CNT0 + 8'(i)));
+    end
+    check_counters_zero("counters after every clear");
   endtask
 
   // apply in mid-traffic with a rewrite, apply without traffic, refusals while busy
