@@ -121,11 +121,12 @@ image:
 	  IMAGE_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/$(STAGE).png \
 	  RUN_LOG_NAME_STEM=image_$(STAGE)
 
-# Clock insertion, spread, clock-pin slew and tree cells of a saved stage at one corner:
-# make clock-report STAGE=4_cts CORNER_NAME=slow
+# Clock insertion, spread, clock-pin slew and tree cells of a saved stage at one corner (slow, fast
+# or typ): make clock-report STAGE=4_cts CORNER_NAME=typ
 CORNER_NAME ?= slow
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl STAGE_DB=$(STAGE) CORNERS=$(CORNER_NAME) \
+	  'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(call DRIVER_LIB,TT) $$(SRAM_LIB)' \
 	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/clock_$(STAGE)_$(CORNER_NAME).txt \
 	  RUN_LOG_NAME_STEM=clock_$(STAGE)_$(CORNER_NAME)
 

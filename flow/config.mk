@@ -41,8 +41,6 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(call DRIVER_LIB,SS)
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(SRAM_LIB)
-# Read only by the reports, which can take CORNERS=typ
-export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(call DRIVER_LIB,TT) $(SRAM_LIB)
 
 # FLOORPLAN
 # Die, core, SRAM places and pin sides come from flow/floorplan.py, after synthesis.

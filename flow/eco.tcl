@@ -4,7 +4,7 @@
 # outline and pin shapes (checked below for every swap), so no wire moves and nothing is routed
 # again. A miss that a swap cannot mend (slew, capacitance, hold, or setup left after the swaps)
 # stops the stage with an error: the incremental router reopened every net of this block when
-# tried, so the ECO does not add or move cells.
+# tried, so the ECO does not add or move cells. Slew misses get their drivers swapped the same way.
 # Reads 5_route.odb and writes 6_1_fill.odb and 6_1_fill.sdc, so it always starts from the
 # router's own result; the swaps go into a fresh copy of it, since extraction drops the router's
 # patches from the database that it reads.
@@ -103,16 +103,48 @@ proc clock_cell {inst} {
 }
 
 lassign [misses before] slew cap setup hold
-if { $slew > 0 || $cap > 0 } {
-  error "eco: $slew slew and $cap capacitance misses need new buffers, which this ECO does not place"
+if { $cap > 0 } {
+  error "eco: $cap capacitance misses need new buffers, which this ECO does not place"
+}
+set block [ord::get_db_block]
+set swapped {}
+
+# SLEW: the driver of each net with a pin over its limit goes to its SLVT twin, which drives the
+# same wire faster. A miss that is left stops the stage after the swaps.
+if { $slew > 0 } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -verbose
+  set text [sta::redirect_string_end]
+  set slew_pins [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner \S+\)$} $text]
+  if { [llength $slew_pins] / 2 != $slew } {
+    error "eco: $slew slew misses counted but [expr {[llength $slew_pins] / 2}] read from the report"
+  }
+  set slew_drivers [dict create]
+  foreach {line pin_name} $slew_pins {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set sta_driver [$driver_pin instance]
+      set driver [sta::sta_to_db_inst $sta_driver]
+      set twin_name [twin [$driver getMaster]]
+      if { $twin_name ne "" && ![clock_cell $driver] } {
+        dict set slew_drivers [$driver getName] [list $twin_name $sta_driver]
+      } else {
+        say "slew at $pin_name: driver [$driver getName] has no SLVT twin or is a clock cell"
+      }
+    }
+  }
+  dict for {inst_name swap} $slew_drivers {
+    lassign $swap twin_name sta_inst
+    replace_cell $sta_inst $twin_name
+    lappend swapped [list $inst_name $twin_name]
+  }
+  say [format "slew: %d drivers to SLVT, %d misses left" [dict size $slew_drivers] [sta::max_slew_violation_count]]
 }
 
 # CLOCK SLEW: sign-off holds every clock pin to 60 ps at the typical corner. The slow corner,
 # which is slower, stands in for it here: the driver of each clock net with a register pin over
 # 60 ps at SS goes to its SLVT twin.
 set clock_slew_limit 60.0
-set block [ord::get_db_block]
-set swapped {}
 set clock_drivers [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if { [get_property $pin slew_max] <= $clock_slew_limit } {
