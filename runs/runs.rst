@@ -93,3 +93,13 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 55,326 (53.2%, 7,436.3 um2 of cells)
      - *Dense grid, slew margin and swap ECO*
+   * - designed clock tree, sign-off
+     - 54be09e, ECO stage of ca8467d
+     - GDS after the ECO (2 slew swaps), whole sign-off (PASS)
+     - +41.4 (extracted; +8.5 at global route)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 (drc check)
+     - 54,246 (53.2%, 7,439.5 um2 of cells)
+     - *Designed clock tree, fitted wire estimates and on-track via stacks*

@@ -1,17 +1,17 @@
 name,figure,value
 lancetfish_ppp,bench_bits_per_cycle,4
 lancetfish_ppp,bench_latency_cycles,88
-lancetfish_ppp,cell_area_um2,7436.31
+lancetfish_ppp,cell_area_um2,7439.47
 lancetfish_ppp,core_area_um2,15843.9
 lancetfish_ppp,die_area_um2,17015.7
-lancetfish_ppp,excepted_endpoints,1458
+lancetfish_ppp,excepted_endpoints,1462
 lancetfish_ppp,exceptions,13
-lancetfish_ppp,hold_slack_ns,0.00631
+lancetfish_ppp,hold_slack_ns,0.011014
 lancetfish_ppp,max_delays_ns,1
 lancetfish_ppp,period_ns,1
-lancetfish_ppp,power_mw,54.9882
-lancetfish_ppp,setup_slack_ns,0.047863
+lancetfish_ppp,power_mw,55.7739
+lancetfish_ppp,setup_slack_ns,0.04136
 lancetfish_ppp,synth_cells,49662
 lancetfish_ppp,throughput_gbps,4
-lancetfish_ppp,timed_endpoints,24362
-lancetfish_ppp,wire_length_um,342569
+lancetfish_ppp,timed_endpoints,24614
+lancetfish_ppp,wire_length_um,341322
