@@ -187,17 +187,24 @@ power:
 	python3 scripts/power.py --reports $(HANDOFF)/power
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, gathered in build/handoff.
-# Each timing view is written in a session of its own corner, so that the fast view keeps the fast
-# delays, and without the ports' driving cell, which write_timing_model would add to every arc.
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF for each corner, SDC and the power
+# reports, gathered in build/handoff, after `make signoff` on the same build: the SPEF files are
+# sign-off's extraction of the layout it judged. Each timing view is written in a session of its own
+# corner, so that the fast view keeps the fast delays, from sign-off's SPEF and without the ports'
+# driving cell, which write_timing_model would add to every arc. NUM_CORES must be the one the
+# layout was built with, or `final` builds it again.
 HANDOFF := build/handoff
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/lancetfish_ppp/parasitics
 .PHONY: views views-corner
 views: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(ORFS) do-generate_abstract CORNERS=slow
-	$(MAKE) --no-print-directory views-corner CORNER_NAME=slow
-	$(MAKE) --no-print-directory views-corner CORNER_NAME=fast
-	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)
+	$(MAKE) --no-print-directory views-corner CORNER_NAME=slow SPEF_CORNER=SS
+	$(MAKE) --no-print-directory views-corner CORNER_NAME=fast SPEF_CORNER=FF
+	cp $(RESULTS)/6_final.gds $(RESULTS)/lancetfish_ppp.lef $(RESULTS)/6_final.v $(HANDOFF)
+	for corner in SS TT FF; do cp $(SIGNOFF_SPEF)/$$corner.spef $(HANDOFF)/lancetfish_ppp_$$corner.spef || exit 1; done
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF)
+	$(MAKE) --no-print-directory power
 	$(MAKE) --no-print-directory check-views
 
 # Each view loaded by the tool that reads it, and the timing views' port arcs beside sign-off's
@@ -218,4 +225,5 @@ triage:
 views-corner:
 	mkdir -p $(HANDOFF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
+	  SPEF_FILE=$(abspath $(SIGNOFF_SPEF)/$(SPEF_CORNER).spef) \
 	  VIEW_DIR=$(abspath $(HANDOFF)) RUN_LOG_NAME_STEM=views_$(CORNER_NAME)

@@ -1,6 +1,6 @@
 # The block's timing view for one corner (CORNERS=slow or CORNERS=fast), in a session of its own:
 #   make views
-# Written from the final database and its SPEF under the func constraints, with the ports'
+# Written from the final database and its extracted parasitics under the func constraints, with the ports'
 # driving cell taken out: write_timing_model would count that buffer into every arc, and the
 # top drives the ports with its own cells.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,11 +24,18 @@ set_propagated_clock [all_clocks]
 # write_timing_model adds the source latency to the model
 set_clock_latency -source 0 [all_clocks]
 
-set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
+# SPEF_FILE names the parasitics that sign-off extracted from the same layout, so that the view and
+# sign-off's timing share their wires; without it the flow's own extraction is read.
+if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" } {
+  set spef $::env(SPEF_FILE)
+} else {
+  set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
+}
 if { ![file exists $spef] } {
   error "write_views: $spef is missing"
 }
 read_spef $spef
+puts "write_views: parasitics from $spef"
 
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {

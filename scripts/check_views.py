@@ -23,13 +23,20 @@ VIEWS = {
     "slow": f"{TOP}_slow.lib",
     "fast": f"{TOP}_fast.lib",
     "netlist": "6_final.v",
-    "spef": "6_final.spef",
+    "spef_SS": f"{TOP}_SS.spef",
+    "spef_TT": f"{TOP}_TT.spef",
+    "spef_FF": f"{TOP}_FF.spef",
     "func_sdc": "func.sdc",
     "shift_sdc": "shift.sdc",
     "common": "common.tcl",
+    "power_workload": f"power/{TOP}_power_workload.txt",
+    "power_idle": f"power/{TOP}_power_idle.txt",
+    "power_inner": f"power/{TOP}_power_inner.txt",
 }
+SPEF_CORNERS = ("SS", "TT", "FF")
+POWER_LOADS = ("workload", "idle", "inner")
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
-CHECKS = ("lef", "liberty", "netlist", "gds", "timing")
+CHECKS = ("lef", "liberty", "netlist", "gds", "power", "timing")
 
 TECH_LEF = PLATFORM / "lef/asap7_tech_1x_201209.lef"
 SRAM_LEF = PLATFORM / "lef/fakeregfile_64x64.lef"
@@ -171,6 +178,7 @@ def platform_libraries(netlist):
 
 def check_netlist(files, work, timeout):
     libs, lefs = platform_libraries(files["netlist"])
+    spefs = " ".join(f"{corner} {{{files['spef_' + corner]}}}" for corner in SPEF_CORNERS)
     script = f"""
 read_lef {{{TECH_LEF}}}
 foreach lef [list {tcl_list(lefs)}] {{
@@ -184,33 +192,41 @@ link_design {TOP}
 puts "VIEW LOADED [llength [get_cells *]]"
 puts "VIEW LOADED [join [lmap port [get_ports *] {{ get_full_name $port }}]]"
 
-read_spef {{{files['spef']}}}
-report_parasitic_annotation -report_unannotated > {{{work / 'unannotated.txt'}}}
+foreach {{corner spef}} [list {spefs}] {{
+  read_spef $spef
+  set report [file join {{{work}}} unannotated_$corner.txt]
+  report_parasitic_annotation -report_unannotated > $report
 
-# Clock tree dummy loads drive no net and have nothing to extract, so only drivers of a net count.
-set stream [open {{{work / 'unannotated.txt'}}}]
-set total 0
-set connected {{}}
-foreach line [split [read $stream] "\n"] {{
-  set name [string trim $line]
-  if {{ $name eq "" || [string match "Found *" $name] }} {{
-    continue
+  # Clock tree dummy loads drive no net and have nothing to extract, so only drivers of a net count.
+  set stream [open $report]
+  set total 0
+  set connected {{}}
+  foreach line [split [read $stream] "\n"] {{
+    set name [string trim $line]
+    if {{ $name eq "" || [string match "Found *" $name] }} {{
+      continue
+    }}
+    incr total
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {{ $iterm eq "NULL" || [$iterm getNet] ne "NULL" }} {{
+      lappend connected $name
+    }}
   }}
-  incr total
-  set iterm [[ord::get_db_block] findITerm $name]
-  if {{ $iterm eq "NULL" || [$iterm getNet] ne "NULL" }} {{
-    lappend connected $name
-  }}
+  close $stream
+  puts "VIEW LOADED $corner $total [llength $connected] [lrange $connected 0 4]"
 }}
-close $stream
-puts "VIEW LOADED $total [llength $connected] [lrange $connected 0 4]"
 """
     lines = openroad(script, work, "netlist", timeout)
-    need(len(lines) == 3, f"netlist: expected the netlist and the SPEF to load, got {len(lines)} lines")
-    total, connected, *examples = lines[2].split()
-    need(connected == "0", f"spef: {connected} drivers of a net have no parasitics in {files['spef'].name}, "
-                           f"such as {' '.join(examples)}")
-    return dict(cells=int(lines[0]), ports=set(lines[1].split()), unconnected=int(total))
+    need(len(lines) == 2 + len(SPEF_CORNERS),
+         f"netlist: expected the netlist and {len(SPEF_CORNERS)} SPEF files to load, got {len(lines)} lines")
+    unconnected = {}
+    for line in lines[2:]:
+        corner, total, connected, *examples = line.split()
+        name = files["spef_" + corner].name
+        need(connected == "0", f"spef: {connected} drivers of a net have no parasitics in {name}, "
+                               f"such as {' '.join(examples)}")
+        unconnected[corner] = int(total)
+    return dict(cells=int(lines[0]), ports=set(lines[1].split()), unconnected=unconnected)
 
 
 def check_gds(files, work, timeout):
@@ -241,6 +257,22 @@ print("VIEW LOADED", len(tops), box.width(), box.height(), layout.cells())
          f"gds: klayout could not read {files['gds']}: {(result.stderr or result.stdout).strip()[-300:]}")
     tops, width, height, cells = loaded[-1].split()[2:]
     return dict(tops=int(tops), width=float(width), height=float(height), cells=int(cells))
+
+
+# POWER REPORTS
+def check_power(files):
+    # Each report is scripts/power.py's for one load, with its standard-cell total and the SRAMs apart.
+    totals = {}
+    for load in POWER_LOADS:
+        path = files["power_" + load]
+        text = path.read_text(errors="replace")
+        need(text.startswith(f"Lancetfish-PPP power report, load {load}\n"), f"{path} is not the report of load {load}")
+        need("6_final.odb" in text, f"{path} names no final database among its inputs")
+        total = re.search(r"^Standard cells\s+\d+(?:\s+[\d.]+){3}\s+([\d.]+)\s+100\.0%$", text, flags=re.M)
+        need(total, f"{path} has no standard-cell total")
+        need("SRAMs, estimates" in text, f"{path} has no SRAM section")
+        totals[load] = float(total.group(1))
+    return totals
 
 
 # LIBERTY ARCS
@@ -455,7 +487,8 @@ def compare(files, signoff):
             sinks = timing[corner]["sinks"].get(clock)
             need(sinks, f"sign-off's {SIGNOFF_CORNER[corner]} timing has no registers on {clock}")
             pieces.append(f"{corner} {early['cell_rise'][1][0] * 1e3:.1f} to {late['cell_rise'][1][0] * 1e3:.1f} "
-                          f"against {SIGNOFF_CORNER[corner]} {min(sinks) * 1e3:.1f} to {max(sinks) * 1e3:.1f}")
+                          f"against {SIGNOFF_CORNER[corner]} {min(sinks) * 1e3:.1f} to {max(sinks) * 1e3:.1f} "
+                          f"(mean {sum(sinks) / len(sinks) * 1e3:.1f}, {len(sinks)} registers)")
         lines.append(f"rising clock insertion of {clock}, view against sign-off's registers, ps: " + ", ".join(pieces))
     return lines, views, table
 
@@ -500,6 +533,8 @@ def main():
         tasks["netlist"] = lambda: check_netlist(files, work, args.timeout)
     if "gds" in checks:
         tasks["gds"] = lambda: check_gds(files, work, args.timeout)
+    if "power" in checks:
+        tasks["power"] = lambda: check_power(files)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {name: pool.submit(task) for name, task in tasks.items()}
@@ -520,8 +555,9 @@ def main():
     if "netlist" in results:
         netlist = results["netlist"]
         log(f"pass  netlist {files['netlist'].name} linked: {netlist['cells']} cells, {len(netlist['ports'])} ports")
-        log(f"pass  SPEF {files['spef'].name} read on it: every driver of a net annotated "
-            f"({netlist['unconnected']} drivers of no net, the clock tree's dummy loads, have none)")
+        for corner, count in netlist["unconnected"].items():
+            log(f"pass  SPEF {files['spef_' + corner].name} read on it: every driver of a net annotated "
+                f"({count} drivers of no net, the clock tree's dummy loads, have none)")
     if "gds" in results:
         gds = results["gds"]
         log(f"pass  GDS {files['gds'].name}: {TOP} among {gds['tops']} top cells, "
@@ -530,6 +566,12 @@ def main():
                                  or abs(gds["height"] - results["lef"]["height"]) > 0.001):
             failures.append(f"the GDS top cell is {gds['width']:.3f} x {gds['height']:.3f} um, the LEF macro "
                             f"{results['lef']['width']:.3f} x {results['lef']['height']:.3f} um")
+
+    if "power" in results:
+        totals = results["power"]
+        log("pass  power reports: standard cells " + ", ".join(f"{load} {totals[load]:.3f} mW" for load in POWER_LOADS)
+            + f"; idle {100 * totals['idle'] / totals['workload']:.1f}% and inner zone "
+            f"{100 * totals['inner'] / totals['workload']:.1f}% of full load")
 
     if "timing" in checks:
         try:

@@ -20,6 +20,7 @@ def linked_views(folder):
         pytest.fail(f"views missing from {VIEWS}: {', '.join(missing)}; run `make views` first")
     folder.mkdir()
     for name in check_views.VIEWS.values():
+        (folder / name).parent.mkdir(parents=True, exist_ok=True)
         (folder / name).symlink_to(VIEWS / name)
     return folder
 
@@ -39,9 +40,10 @@ def check(tmp_path, folder, only):
 
 
 def test_views_as_built_load(tmp_path):
-    status, output = check(tmp_path, linked_views(tmp_path / "views"), "lef,liberty,gds,timing")
+    status, output = check(tmp_path, linked_views(tmp_path / "views"), "lef,liberty,gds,power,timing")
     assert status == 0, output[-3000:]
     assert "VIEWS PASS" in output
+    assert "pass  power reports" in output, output[-3000:]
     assert "setup at det_" in output and "clock to output, latest, at out_" in output, output[-3000:]
 
 
@@ -91,7 +93,29 @@ def test_renamed_lef_pin_fails(tmp_path):
 
 def test_missing_view_fails(tmp_path):
     folder = linked_views(tmp_path / "views")
-    (folder / check_views.VIEWS["spef"]).unlink()
+    (folder / check_views.VIEWS["spef_FF"]).unlink()
     status, output = check(tmp_path, folder, "lef")
     assert status != 0, output[-3000:]
-    assert "VIEWS FAIL missing or empty view" in output and "6_final.spef" in output, output[-3000:]
+    assert "VIEWS FAIL missing or empty view" in output and "lancetfish_ppp_FF.spef" in output, output[-3000:]
+
+
+def test_power_report_without_total_fails(tmp_path):
+    folder = linked_views(tmp_path / "views")
+    name = check_views.VIEWS["power_idle"]
+    lines = (VIEWS / name).read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not (line.startswith("Standard cells ") and line.rstrip().endswith("100.0%"))]
+    assert len(kept) == len(lines) - 1
+    (folder / name).unlink()
+    (folder / name).write_text("".join(kept))
+    status, output = check(tmp_path, folder, "power")
+    assert status != 0, output[-3000:]
+    assert "VIEWS FAIL" in output and "lancetfish_ppp_power_idle.txt has no standard-cell total" in output, output[-3000:]
+
+
+def test_power_report_of_another_load_fails(tmp_path):
+    folder = linked_views(tmp_path / "views")
+    (folder / check_views.VIEWS["power_inner"]).unlink()
+    (folder / check_views.VIEWS["power_inner"]).symlink_to(VIEWS / check_views.VIEWS["power_workload"])
+    status, output = check(tmp_path, folder, "power")
+    assert status != 0, output[-3000:]
+    assert "is not the report of load inner" in output, output[-3000:]
