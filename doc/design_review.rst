@@ -39,7 +39,7 @@ First review
      - The responder holds acknowledge and response while the request is
        high, and answers a request not seen low since its reset with an error
        and no access.
-     - ``reset_core``, ``reset_both``
+     - ``reset_core``
    * - Registers behind clock gates kept random values through reset.
      - high
      - Only control and configuration state resets, and the synchronized reset

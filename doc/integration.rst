@@ -8,14 +8,23 @@ These notes are for the SoC's top level. Ports, registers and the ring
 protocol are in the *Lancetfish-PPP interface*, the function in the
 *Lancetfish-PPP specification*.
 
-``make views`` writes the hand-off views into ``build/handoff``:
+``make views`` writes the hand-off views into ``build/handoff``, after
+``make signoff`` on the same build:
 
 - ``lancetfish_ppp.lef``, the abstract (pins and obstructions),
 - ``lancetfish_ppp_slow.lib`` and ``lancetfish_ppp_fast.lib``, timing views at
   SS and FF under the ``func`` constraints,
-- ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` for flat timing and
-  the final merge,
-- ``func.sdc``, ``shift.sdc`` and ``common.tcl``, the block's constraints.
+- ``6_final.gds`` and ``6_final.v``, the layout and the final netlist,
+- ``lancetfish_ppp_SS.spef``, ``lancetfish_ppp_TT.spef`` and
+  ``lancetfish_ppp_FF.spef``, sign-off's extraction of the same layout for
+  each corner, for flat timing,
+- ``func.sdc``, ``shift.sdc`` and ``common.tcl``, the block's constraints,
+- ``power/lancetfish_ppp_power_workload.txt``, ``..._idle.txt`` and
+  ``..._inner.txt``, the power of the three loads.
+
+``scripts/check_views.py`` loads each of them in the tool that reads it
+(OpenROAD for the LEF, the Liberty, the netlist and the SPEF, KLayout for the
+GDS) and compares the Liberty port arcs with sign-off's timing.
 
 The constraints take ``at_mean_arrival`` from the sign-off command's
 ``sdc.tcl``. It counts each port budget from the mean clock arrival at the
@@ -23,9 +32,9 @@ block's registers, through a reference register chosen at each corner, and a
 tool that reads the constraints without that command must supply the same
 reference.
 
-Figures from a layout come from the run *Dense grid, slew margin and swap
-ECO* and its sign-off run, and are collected under *Run figures* at the end.
-That run is not signed off (see *Open items*).
+Figures from a layout come from the run *Release 1.0*, its sign-off run and
+its hand-off views, and are collected under *Run figures* at the end. That
+run is signed off.
 
 Outline
 -------
@@ -114,11 +123,11 @@ Routing over the block
 
 Signals inside the block use M1 to M7. The supply grid uses M1, M2 and M5 to
 M9, and M8 and M9 carry nothing else. The abstract obstructs M1 to M9 over
-the whole width from y = 0 to 91.319 um, so the top may route nothing over
+the whole width from y = 0 to 91.811 um, so the top may route nothing over
 the block on any metal below the Pad layer. Top-level signals that cross it
 go around.
 
-The obstruction stops 2.101 um short of the north edge (the south edge in
+The obstruction stops 1.609 um short of the north edge (the south edge in
 the MX copy), where the block has no metal. A top-level routing blockage
 must cover that band too, because the block's extraction and timing assume
 no foreign wire inside its outline.
@@ -218,9 +227,21 @@ Hold is timed with 8 ps of uncertainty, and the block keeps at least 5 ps of
 hold slack at FF beyond it for the SoC's flat timing. The SoC may spend those
 5 ps (its own slew at the clock pins, its extraction at the boundary) without
 touching the block. A hold path inside the block that flat timing takes below
-zero needs a fix in the flat netlist. The worst hold path at FF ends on an
-SRAM's write data pin, whose hold time comes from a typical-only view (see
-*Estimates*).
+zero needs a fix in the flat netlist. In the release run the worst hold path
+at FF has 11.0 ps, on a scan input between two correlator flops behind
+different clones of one clock gate.
+
+The Liberty views are nominal. ``write_timing_model`` leaves out the 5%
+early and late derates and the clock uncertainty of the block's constraints,
+and the views carry no port driver, while sign-off's port figures include all
+three. At ``det_valid``, hold at FF, a session on the same layout without
+derates, uncertainty or driver gave a requirement of 111.0 ps after the edge
+at the clock pin, against the fast view's 110.9 ps; the uncertainty added
+8 ps and the derates 22 ps. The top must therefore apply its own uncertainty
+and derates to the paths through the block's ports, and keep the port
+budgets, which sign-off checked with all three: a top timed on the views
+alone reads the ports about 45 ps better than sign-off at SS setup and FF
+hold (see *Run figures*).
 
 Resets
 ------
@@ -299,7 +320,9 @@ clock-to-output and hold figures from the views are under *Run figures*.
 Setup has almost all of the 10 ns period to spare. Hold is met as long as the
 second instance's ``clk_ring`` pin sees the edge no later than the
 difference between the first instance's least clock-to-output and the second
-instance's hold requirement, at FF.
+instance's hold requirement, at FF: 168.9 - 59.8 = 109.1 ps after the first
+instance's pin in the release run's views, before the top's uncertainty and
+derates.
 
 Scan
 ----
@@ -388,20 +411,24 @@ allows (``SYMMETRY X Y R90``). The block's GDS has a database unit of
 Open items
 ----------
 
-The block is not signed off. Sign-off of the run ends ``SIGNOFF OPEN`` with
-one item pending: clock slew of 60.012 ps at TT against 60 ps on one register
-clock pin of the residual's gated clock. The layout will change when its
-clock tree leaf is rebuilt, and every figure below will be taken again from
-the release run.
+The block is signed off: the release run ends ``SIGNOFF PASS`` and its
+``--release`` run passes. What stays open for the top level:
+
+- The SRAMs' layout, timing and power are the kit's stand-ins (see
+  *Estimates* and *GDS merge*).
+- The Liberty views are nominal (see *Clock insertion and hold margin*).
+- Flat timing of the two instances with the SoC was not run; it needs the
+  SoC's netlist.
 
 Run figures
 -----------
 
-From the run *Dense grid, slew margin and swap ECO*, its sign-off run and its
-hand-off views. Clock insertion is for the rising edge. The Liberty arcs
-count from the block's clock pin. The sign-off arrivals count from the
-driving cell's input and cover every flip-flop clock pin of the clock (5,744
-on ``clk_core``, 81 on ``clk_ring``), read from the sign-off timing reports.
+From the run *Release 1.0*, its sign-off run and its hand-off views. Clock
+insertion is for the rising edge. The Liberty arcs count from the block's
+clock pin, with no driver. The sign-off
+arrivals count from the driving cell's input and cover every flip-flop clock
+pin of the clock (5,744 on ``clk_core``, 81 on ``clk_ring``), read from the
+sign-off timing reports by ``scripts/check_views.py``.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +439,20 @@ on ``clk_core``, 81 on ``clk_ring``), read from the sign-off timing reports.
      - Sign-off arrival min, mean, max (ps)
    * - ``clk_core``
      - SS
-     - 252.5, 339.9
-     - 300.5, 344.3, 371.3
+     - 207.3, 299.2
+     - 296.2, 312.2, 331.5
    * - ``clk_core``
      - FF
-     - 169.5, 225.8
-     - 188.5, 215.9, 234.8
+     - 136.5, 193.3
+     - 176.0, 187.8, 204.9
    * - ``clk_ring``
      - SS
-     - 123.8, 148.6
-     - 153.5, 160.0, 171.7
+     - 134.9, 152.6
+     - 172.2, 179.6, 185.3
    * - ``clk_ring``
      - FF
-     - 78.4, 94.7
-     - 90.9, 95.0, 103.4
+     - 85.5, 97.6
+     - 100.3, 105.3, 109.1
 
 .. list-table::
    :header-rows: 1
@@ -434,26 +461,34 @@ on ``clk_core``, 81 on ``clk_ring``), read from the sign-off timing reports.
      - Value
      - Source
    * - ``clk_core`` driver delay at the pin, SS
-     - 55.2 ps
-     - sign-off worst setup path's clock path
+     - 52.8 ps
+     - sign-off worst setup path's launch clock path
    * - ``func`` setup, worst at SS
-     - +47.9 ps, ``det_start`` to the pending set's clock gate
+     - +41.4 ps, ``det_start`` to a clone of the pending set's clock gate
      - sign-off
    * - hold, worst at FF, SS
-     - +6.3 ps (into an SRAM's write data), +24.7 ps
+     - +11.0 ps (a correlator flop's scan input), +28.6 ps
      - sign-off
    * - static IR drop, block's share
-     - VDD 0.77% (5.36 mV), VSS 0.61% (4.26 mV)
+     - VDD 0.77% (5.36 mV), VSS 0.61% (4.26 mV), both worst at the outer
+       north SRAM (175.8, 77.1 um)
      - sign-off
    * - power of one instance, workload, TT
-     - 55.0 mW, of which 28.8 mW in the SRAMs
+     - 55.8 mW, of which 28.8 mW in the SRAMs (their Liberty view)
      - sign-off
-   * - ``ring_out`` clock-to-output
-     - at most 484.3 ps (slow view), at least 141.4 ps (fast view)
+   * - standard-cell power, workload, idle, inner zone, TT
+     - 38.46, 2.18, 24.22 mW
+     - ``scripts/power.py``, reports in the hand-off
+   * - Liberty against sign-off at the ports (median)
+     - ``det_`` setup at SS -45.3 ps, ``det_`` hold at FF -46.8 ps,
+       ``out_`` latest at SS -41.1 ps, ``out_`` earliest at FF -4.2 ps
+     - ``scripts/check_views.py``
+   * - ``ring_out`` clock-to-output at 10 fF
+     - at most 316.3 ps (slow view), at least 168.9 ps (fast view)
      - Liberty views
    * - ``ring_in`` setup, hold
-     - setup at most 8.6 ps (slow view), hold at most 51.3 ps (slow view)
-       and 42.1 ps (fast view)
+     - setup at most -23.2 ps (slow view), hold at most 81.0 ps (slow view)
+       and 59.8 ps (fast view)
      - Liberty views
    * - DRC windows checked
      - 38 of 190

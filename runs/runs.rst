@@ -103,3 +103,14 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 54,246 (53.2%, 7,439.5 um2 of cells)
      - *Designed clock tree, fitted wire estimates and on-track via stacks*
+   * - release 1.0, sign-off
+     - 66bac56 (tag ``v1.0`` for the views)
+     - GDS after the ECO (2 slew swaps), whole sign-off (PASS), ``--release``
+       (PASS, 28 passed), views
+     - +41.4 (extracted)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 (drc check)
+     - 54,246 (53.2%, 7,439.5 um2 of cells)
+     - *Release 1.0*
