@@ -1,5 +1,3 @@
-# A clock gate whose registers spread wider than GATE_SPAN gets a clone for each group of them,
-# so that every gate stands among the flops that it drives and its tree stays short.
 source $::env(PPP_FLOW)/clusters.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,6 +9,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each group of a gate's registers gets the gate or a clone of it at its centre, to keep every gate
+# among the flops that it drives and its tree short.
 set clones 0
 foreach gate $gates {
   set gclk [[$gate findITerm GCLK] getNet]

@@ -1,10 +1,9 @@
-# Splits a list of {item x y} at the median of its longer side until no part is wider or taller
-# than span, or a part would fall under min_count items.
 proc split_by_span {points span min_count} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # A part stays whole once it fits the span, or when a half would hold fewer than min_count items.
   if {max($width, $height) <= $span || [llength $points] < 2 * $min_count} {
     return [list $points]
   }

@@ -1,14 +1,3 @@
-# ECO on the routed database, before the final report (make final runs it).
-# Extracts the routed wires, judges slew, capacitance, func setup and hold, and mends setup misses
-# by swapping the cells of the failing paths from LVT to their SLVT twins. A twin has the same
-# outline and pin shapes (checked below for every swap), so no wire moves and nothing is routed
-# again. A miss that a swap cannot mend (slew, capacitance, hold, or setup left after the swaps)
-# stops the stage with an error: the incremental router reopened every net of this block when
-# tried, so the ECO does not add or move cells. Slew misses get their drivers swapped the same way,
-# and any left are listed for sign-off's electrical check.
-# Reads 5_route.odb and writes 6_1_fill.odb and 6_1_fill.sdc, so it always starts from the
-# router's own result; the swaps go into a fresh copy of it, since extraction drops the router's
-# patches from the database that it reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -54,7 +43,7 @@ proc misses {label} {
   return [list $slew $cap $setup $hold]
 }
 
-# The SLVT twin of an LVT master, if it has the same outline and pin shapes
+# The SLVT twin of an LVT master, if it has the same outline and pin shapes, so that a swap moves no wire
 proc twin {master} {
   set name [$master getName]
   if { ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] } {
@@ -104,6 +93,8 @@ proc clock_cell {inst} {
 }
 
 lassign [misses before] slew cap setup hold
+# A miss that a swap cannot mend stops the stage, because the ECO adds and moves no cells. The
+# incremental router reopened every net of this block when it was tried.
 if { $cap > 0 } {
   error "eco: $cap capacitance misses need new buffers, which this ECO does not place"
 }

@@ -1,7 +1,3 @@
-# Report of one saved stage for the run records: cell counts, utilization, and the worst setup
-# paths at the slow corner in func (scan_en held at 0), hold at the fast corner.
-# Run through the flow's `run` target, with STAGE_DB naming the database in RESULTS_DIR:
-#   make report-stage STAGE=3_place
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 

@@ -1,6 +1,3 @@
-# The tree builder stops dividing a sparse tree once a region holds 15 sinks or fewer, however far
-# apart they are, so a leaf can run 100 um. Each leaf whose registers spread wider than LEAF_SPAN
-# gets a sibling buffer for every further group, driven from the leaf's own input.
 source $::env(PPP_FLOW)/clusters.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +13,8 @@ foreach net [$block getNets] {
   }
 }
 
+# Each leaf wider than LEAF_SPAN gets a sibling buffer for every further group of its registers. The tree
+# builder stops dividing a region of 15 sinks or fewer however far apart they are, so a leaf can run 100 um.
 set added 0
 foreach net $leaves {
   set buffer [[$net getFirstOutput] getInst]

@@ -1,7 +1,6 @@
-# The SRAMs rejoin the tree that the builder made for the registers, under the same root and never
-# behind a clock gate, so that each SRAM is clocked with the ungated registers around it.
 set block [ord::get_db_block]
 
+# A leaf behind a clock gate has no root, to keep every SRAM off the gated branches.
 proc tree_root {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {

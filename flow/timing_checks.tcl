@@ -1,4 +1,3 @@
-# Stop on anything the timer leaves unconstrained: endpoints, unclocked registers, loops, ports without delays.
 proc check_constraints {step} {
   sta::redirect_string_begin
   check_setup -verbose

@@ -1,8 +1,3 @@
-# The block's timing view for one corner (CORNERS=slow or CORNERS=fast), in a session of its own:
-#   make views
-# Written from the final database and its extracted parasitics under the func constraints, with the ports'
-# driving cell taken out: write_timing_model would count that buffer into every arc, and the
-# top drives the ports with its own cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 
@@ -15,6 +10,8 @@ set common [file join $::env(PPP_CONSTRAINTS) common.tcl]
 set stream [open $common]
 set text [read $stream]
 close $stream
+# The ports' driving cell is left out, because write_timing_model would count it into every arc and
+# the top drives the ports with its own cells.
 set dropped [regsub -all -line {^set_driving_cell .*$} $text "# (port driver left out of the view)" text]
 if { $dropped != 1 } {
   error "write_views: expected one set_driving_cell line in $common, found $dropped"

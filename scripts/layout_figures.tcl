@@ -1,6 +1,3 @@
-# Figures of the final layout that sign-off does not give: utilization, clock gating and SLVT
-# shares, and the clock tree's insertion delay and skew at the registers.
-#   make layout-figures
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 

@@ -1,4 +1,3 @@
-// Opens the activity dump of a power run once the block is in steady state.
 module power_window (
   input logic clk_core,
   input logic det_valid,

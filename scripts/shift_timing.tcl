@@ -1,6 +1,3 @@
-# Scan shift timed with scan_en free, so that the chains behind the clock gates are clocked.
-# One corner a session (CORNERS=slow or CORNERS=fast), on the final database and its SPEF:
-#   make shift-timing
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 

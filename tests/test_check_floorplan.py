@@ -1,4 +1,3 @@
-"""The floorplan check is run on a copy of the placed database with faults put in, and must fail on each."""
 import shutil
 import subprocess
 import textwrap

@@ -1,4 +1,3 @@
-"""The view check is run on copies of the hand-off views with one view broken, and must fail on it."""
 import subprocess
 import sys
 from pathlib import Path

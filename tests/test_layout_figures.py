@@ -1,4 +1,3 @@
-"""The layout figures are taken from a copy of the final database in which gated flops lose their gate."""
 import shutil
 import subprocess
 from pathlib import Path

@@ -1,4 +1,3 @@
-"""The power script is fed bad inputs and must fail on each, with the cause in its message."""
 import importlib.util
 import json
 import subprocess

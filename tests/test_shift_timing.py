@@ -1,4 +1,3 @@
-"""The shift timing check is run on a copy of the final database with one scan flop's clock cut."""
 import shutil
 import subprocess
 from pathlib import Path

@@ -1,5 +1,5 @@
-# The tree builder would give the SRAMs a macro tree of their own, clocked ahead of the registers
-# that they talk to. Their clock pins leave the net for the build and join the register tree after it.
+# The SRAM clock pins leave the net for the tree build and join the register tree after it. The builder
+# would otherwise give the SRAMs a macro tree of their own, clocked ahead of the registers they talk to.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
