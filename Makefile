@@ -21,10 +21,11 @@ STAMPS  := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS     = $(RTL) flow/config.mk flow/lancetfish_ppp.sdc constraints/common.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
                    flow/timing_checks.tcl flow/hooks/post_floorplan.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clone_gates.tcl \
+PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clone_gates.tcl flow/clusters.tcl \
                    flow/hooks/post_global_place_skip_io.tcl flow/hooks/post_global_place.tcl \
                    flow/hooks/post_detail_place.tcl
-CTS_INPUTS       = $(STAMPS)/place flow/sram_clock.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+CTS_INPUTS       = $(STAMPS)/place flow/clusters.tcl flow/split_leaves.tcl flow/sram_clock.tcl flow/size_clock_tree.tcl \
+                   flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts flow/hooks/pre_global_route.tcl
 FINAL_INPUTS     = $(STAMPS)/route flow/eco.tcl
 
@@ -130,9 +131,19 @@ clock-report:
 	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/clock_$(STAGE)_$(CORNER_NAME).txt \
 	  RUN_LOG_NAME_STEM=clock_$(STAGE)_$(CORNER_NAME)
 
+# Hold buffers that one corner alone asks for on a saved stage, with those of the stage removed:
+# make hold-by-corner STAGE=4_cts CORNER_NAME=fast HOLD_CELLS='HB1xp67_ASAP7_75t_L ...'
+HOLD_CELLS ?=
+hold-by-corner:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_by_corner.tcl STAGE_DB=$(STAGE) CORNERS=$(CORNER_NAME) \
+	  HOLD_CELLS='$(HOLD_CELLS)' \
+	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/hold_$(STAGE)_$(CORNER_NAME).txt \
+	  RUN_LOG_NAME_STEM=hold_$(STAGE)_$(CORNER_NAME)
+
 # OWN LAYOUT CHECKS
 # Each runs on the final database in a session of one corner.
 .PHONY: shift-timing shift-timing-corner layout-figures layout-figures-corner
+# Scan shift timed with scan_en free, at SS and FF
 shift-timing:
 	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=slow
 	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=fast
@@ -142,6 +153,7 @@ shift-timing-corner:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
 	  RUN_LOG_NAME_STEM=shift_timing_$(CORNER_NAME) $(if $(RESULTS_DIR),RESULTS_DIR=$(RESULTS_DIR))
 
+# Utilization, clock gating and SLVT shares, and the clock insertion and skew at the registers
 layout-figures:
 	$(MAKE) --no-print-directory layout-figures-corner CORNER_NAME=slow
 	$(MAKE) --no-print-directory layout-figures-corner CORNER_NAME=fast
@@ -155,10 +167,22 @@ layout-figures-corner:
 # Each step runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = shift-timing layout-figures scan-shift reset-xcheck power own-test
 
+# Every program and Python module that the target reaches is looked for before the flow starts, so
+# that a missing one stops it at once rather than after the layout.
+SIGNOFF_TOOLS   = openroad yosys klayout verilator iverilog vvp signoff
+SIGNOFF_MODULES = pytest
+.PHONY: prerequisites
+prerequisites:
+	@missing=""; \
+	for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	for module in $(SIGNOFF_MODULES); do python3 -c "import $$module" 2> /dev/null || missing="$$missing python3-$$module"; done; \
+	if [ -n "$$missing" ]; then echo "prerequisites: not found:$$missing (README, Tools)"; exit 1; fi; \
+	echo "prerequisites: $(SIGNOFF_TOOLS) and Python's $(SIGNOFF_MODULES) found"
+
 # After a change that moves the main figures, RECORD=--record renews runs/signoff.csv, which is then
 # committed with the run record.
 RECORD ?=
-signoff: final
+signoff: prerequisites final
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/lancetfish_ppp > $(SIGNOFF_OUT)/signoff.txt 2>&1 || status=1; \
@@ -196,7 +220,7 @@ power:
 HANDOFF := build/handoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/lancetfish_ppp/parasitics
 .PHONY: views views-corner
-views: final
+views: prerequisites final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(MAKE) --no-print-directory views-corner CORNER_NAME=slow SPEF_CORNER=SS

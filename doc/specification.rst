@@ -655,9 +655,15 @@ budget (see *Timing budgets*).
 
 - Clock slew at every register clock pin at most 50 ps at TT after
   extraction, against sign-off's 60 ps. The flow sees only SS and FF and
-  estimates before routing, so it aims at 55 ps at SS. A BUFx12 drives a
-  leaf of 16 scan flip-flops (about 10 fF of pins) and up to 20 um of wire
-  well inside that, so leaves are held to 20 um.
+  estimates before routing, so it aims at 55 ps at SS on the trunk and sizes
+  the buffers below the clock gates for 35 ps at SS. A gated leaf holds 8
+  scan flip-flops on average and 16 at most, about 5 to 10 fF of pins and
+  up to 20 um of wire. At SS, with a 30 ps edge at its input, a BUFx2 gives
+  a 35 ps edge into about 5 fF, a BUFx3 into 8 fF, a BUFx5 into 12 fF and a
+  BUFx6f into 15 fF, so every leaf is served by a BUFx2 to BUFx6f. A BUFx24
+  would drive a 10 fF leaf with a 17 ps edge, for six times the internal
+  energy of a BUFx4 (5.9 against 1.0 fJ a cycle at TT), and its 2.3 fF of
+  input loads the clock gate in front of it.
 - Insertion at SS about 400 ps and at FF about 250 ps. From the west pin to
   the east SRAMs is about 180 um of trunk, four or five buffer levels
   (about 45 ps each at SS with their wire), a clock gate and a leaf.
@@ -675,11 +681,18 @@ The tree is built as follows (``flow/config.mk``, CTS):
   (``flow/clone_gates.tcl``). Below a gate there is then at most one leaf
   level, so a gated branch differs from a free one by about the gate's own
   delay.
-- The builder uses BUFx12 below a BUFx24 root, sink clusters of at most 16
-  flip-flops within 20 um, and balances gated levels against free ones.
-  It stops dividing a sparse tree at 15 sinks whatever their spread, so a
-  leaf wider than 20 um is split afterwards into sibling buffers driven from
-  the same input (``flow/split_leaves.tcl``).
+- The builder uses BUFx12 for the trunk and for the head of every gated
+  net, with sink clusters of at most 16 flip-flops within 20 um. It stops
+  dividing a sparse tree at 15 sinks whatever their spread, so a leaf wider
+  than 20 um is split afterwards into sibling buffers driven from the same
+  input (``flow/split_leaves.tcl``).
+- Every buffer below a clock gate then gets the smallest size from BUFx2 to
+  BUFx24 whose slew at its loads stays within 35 ps at SS on the placement
+  estimate (``flow/size_clock_tree.tcl``). These buffers were built as one
+  size, so they move together and the builder's balance largely holds. The
+  trunk above the gates keeps its BUFx12. Sized down with the rest in a
+  trial, it doubled the spread of insertion between the 1st and 99th
+  percentile of register pins at SS, from 41 to 83 ps.
 - The SRAMs are not on a macro tree of their own. Their clock pins leave the
   net before the build, and each SRAM then gets its own BUFx12 beside its
   pins, driven from the branch of the nearest ungated register leaf

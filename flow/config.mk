@@ -69,14 +69,16 @@ export SLEW_MARGIN                    = 20
 export GATE_SPAN                      = 30
 
 # CTS
-# One buffer size below the root, leaf clusters of at most 16 flip-flops within 20 um, and the
-# gated trees balanced level by level against the free ones.
+# Leaf clusters of at most 16 flip-flops within 20 um, and BUFx12 for the trunk and for the head of
+# every gated net. The buffers below the clock gates are then sized down to their loads.
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 # Leaves whose registers spread wider than this (um) are split after the build
 export LEAF_SPAN   = 20
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
+                     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
                      -sink_clustering_size 16 -sink_clustering_max_diameter 20
+# Slew (ps) at SS, on the placement estimate, that the buffers below the gates are sized for
+export CLOCK_SLEW_TARGET = 35
 # The SDC is read again once the tree is built, so that the port budgets follow it; the hook repairs timing after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl

@@ -1,5 +1,3 @@
-# Clock figures of a saved stage for the run records, one corner a session:
-#   make clock-report STAGE=4_cts CORNER_NAME=slow
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 
@@ -42,6 +40,8 @@ foreach clock {clk_core clk_ring} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
   puts $report [format "%s: %d clock pins, insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps" $clock $count \
     [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  set at [lmap share {0.01 0.05 0.5 0.95 0.99} {lindex $arrivals [expr {int($share * ($count - 1))}]}]
+  puts $report [format "%s: insertion percentiles 1, 5, 50, 95, 99: %.1f %.1f %.1f %.1f %.1f ps" $clock {*}$at]
   puts $report [format "%s: clock-pin slew max %.1f ps, 99th percentile %.1f ps" $clock \
     [lindex $slews end] [lindex $slews [expr {int(0.99 * ($count - 1))}]]]
   foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 0 4] {

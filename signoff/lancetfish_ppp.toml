@@ -67,3 +67,11 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer; rst_core_n also into the ring node's monitor of the core's reset"
+
+# POWER
+# Standard cells for the workload at 90% of release 1.0's: its report.json read power_mw 55.774
+# and macro_power_mw 28.789, so 26.985 mW, and 90% of that is 24.286 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.286
