@@ -114,3 +114,24 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 54,246 (53.2%, 7,439.5 um2 of cells)
      - *Release 1.0*
+   * - clock sizing trials, tree
+     - f40376f (scripts), release 1.0's placement
+     - clock tree, no timing repair; the chosen tree also through its
+       repair and global route
+     - +66.1 at global route (chosen tree)
+     - 0
+     - +13.3 (chosen tree, global route)
+     - 0 (chosen tree)
+     - not routed
+     - not read
+     - *Release 1.1: power recovery*
+   * - release 1.1, sign-off
+     - f40376f
+     - GDS after the ECO (no swap), whole sign-off (PASS)
+     - +54.3 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (drc check)
+     - 53,033 (50.8%, 7,056.6 um2 of cells)
+     - *Release 1.1: power recovery*
