@@ -32,8 +32,8 @@ block's registers, through a reference register chosen at each corner, and a
 tool that reads the constraints without that command must supply the same
 reference.
 
-Figures from a layout come from the run *Release 1.0*, its sign-off run and
-its hand-off views, and are collected under *Run figures* at the end. That
+Figures from a layout come from the run *Release 1.1: power recovery*, its
+sign-off run and its hand-off views, and are collected under *Run figures* at the end. That
 run is signed off.
 
 Outline
@@ -228,20 +228,20 @@ hold slack at FF beyond it for the SoC's flat timing. The SoC may spend those
 5 ps (its own slew at the clock pins, its extraction at the boundary) without
 touching the block. A hold path inside the block that flat timing takes below
 zero needs a fix in the flat netlist. In the release run the worst hold path
-at FF has 11.0 ps, on a scan input between two correlator flops behind
-different clones of one clock gate.
+at FF has 11.8 ps, on a scan input between two neighbouring flops of one
+correlator.
 
 The Liberty views are nominal. ``write_timing_model`` leaves out the 5%
 early and late derates and the clock uncertainty of the block's constraints,
 and the views carry no port driver, while sign-off's port figures include all
-three. At ``det_valid``, hold at FF, a session on the same layout without
+three. At ``det_valid``, hold at FF, a session on release 1.0's layout without
 derates, uncertainty or driver gave a requirement of 111.0 ps after the edge
 at the clock pin, against the fast view's 110.9 ps; the uncertainty added
 8 ps and the derates 22 ps. The top must therefore apply its own uncertainty
 and derates to the paths through the block's ports, and keep the port
 budgets, which sign-off checked with all three: a top timed on the views
-alone reads the ports about 45 ps better than sign-off at SS setup and FF
-hold (see *Run figures*).
+alone reads the ports about 40 to 47 ps better than sign-off at SS setup
+and FF hold (see *Run figures*).
 
 Resets
 ------
@@ -321,8 +321,10 @@ Setup has almost all of the 10 ns period to spare. Hold is met as long as the
 second instance's ``clk_ring`` pin sees the edge no later than the
 difference between the first instance's least clock-to-output and the second
 instance's hold requirement, at FF: 168.9 - 59.8 = 109.1 ps after the first
-instance's pin in the release run's views, before the top's uncertainty and
-derates.
+instance's pin in release 1.0's views, before the top's uncertainty and
+derates. Release 1.1's views were not read for these two figures, and the
+``clk_ring`` tree below its gates was sized down, so the top must read them
+again from the release 1.1 views.
 
 Scan
 ----
@@ -423,7 +425,8 @@ The block is signed off: the release run ends ``SIGNOFF PASS`` and its
 Run figures
 -----------
 
-From the run *Release 1.0*, its sign-off run and its hand-off views. Clock
+From the run *Release 1.1: power recovery*, its sign-off run and its
+hand-off views. Clock
 insertion is for the rising edge. The Liberty arcs count from the block's
 clock pin, with no driver. The sign-off
 arrivals count from the driving cell's input and cover every flip-flop clock
@@ -439,20 +442,20 @@ sign-off timing reports by ``scripts/check_views.py``.
      - Sign-off arrival min, mean, max (ps)
    * - ``clk_core``
      - SS
-     - 207.3, 299.2
-     - 296.2, 312.2, 331.5
+     - 181.6, 321.2
+     - 260.8, 303.1, 348.2
    * - ``clk_core``
      - FF
-     - 136.5, 193.3
-     - 176.0, 187.8, 204.9
+     - 117.6, 189.2
+     - 153.9, 176.4, 197.3
    * - ``clk_ring``
      - SS
-     - 134.9, 152.6
-     - 172.2, 179.6, 185.3
+     - 118.3, 161.4
+     - 149.5, 156.4, 186.5
    * - ``clk_ring``
      - FF
-     - 85.5, 97.6
-     - 100.3, 105.3, 109.1
+     - 72.1, 93.1
+     - 84.3, 87.6, 102.1
 
 .. list-table::
    :header-rows: 1
@@ -464,32 +467,35 @@ sign-off timing reports by ``scripts/check_views.py``.
      - 52.8 ps
      - sign-off worst setup path's launch clock path
    * - ``func`` setup, worst at SS
-     - +41.4 ps, ``det_start`` to a clone of the pending set's clock gate
+     - +54.3 ps, a correlator's rank beat to a crossbar bin's valid flag
      - sign-off
    * - hold, worst at FF, SS
-     - +11.0 ps (a correlator flop's scan input), +28.6 ps
+     - +11.8 ps (a correlator flop's scan input), +30.3 ps
      - sign-off
    * - static IR drop, block's share
      - VDD 0.77% (5.36 mV), VSS 0.61% (4.26 mV), both worst at the outer
        north SRAM (175.8, 77.1 um)
      - sign-off
    * - power of one instance, workload, TT
-     - 55.8 mW, of which 28.8 mW in the SRAMs (their Liberty view)
+     - 49.3 mW over the whole ``workload`` run, of which 28.8 mW in the
+       SRAMs (20.8 mW from their Liberty view and the limits' 2.0 mW added
+       for each), 20.5 mW in the standard cells
      - sign-off
    * - standard-cell power, workload, idle, inner zone, TT
-     - 38.46, 2.18, 24.22 mW
+     - 29.03, 1.94, 18.42 mW (the full-load window of each run, which is
+       why full load reads more than sign-off's whole-run average)
      - ``scripts/power.py``, reports in the hand-off
    * - Liberty against sign-off at the ports (median)
-     - ``det_`` setup at SS -45.3 ps, ``det_`` hold at FF -46.8 ps,
-       ``out_`` latest at SS -41.1 ps, ``out_`` earliest at FF -4.2 ps
+     - ``det_`` setup at SS -47.3 ps, ``det_`` hold at FF -41.5 ps,
+       ``out_`` latest at SS -34.5 ps, ``out_`` earliest at FF -2.7 ps
      - ``scripts/check_views.py``
    * - ``ring_out`` clock-to-output at 10 fF
      - at most 316.3 ps (slow view), at least 168.9 ps (fast view)
-     - Liberty views
+     - release 1.0's Liberty views, not read again for release 1.1
    * - ``ring_in`` setup, hold
      - setup at most -23.2 ps (slow view), hold at most 81.0 ps (slow view)
        and 59.8 ps (fast view)
-     - Liberty views
+     - release 1.0's Liberty views, not read again for release 1.1
    * - DRC windows checked
      - 38 of 190
      - sign-off

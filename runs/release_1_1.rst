@@ -160,6 +160,22 @@ from 03:28 to 03:55 on cores 8 to 14, ended::
 ``runs/signoff.csv`` was renewed by the run's ``--record`` and is committed
 with this record.
 
+Hand-off views
+--------------
+
+``make views NUM_CORES=8`` in the same clone (commit f40376f), from 03:52 to
+04:04, found every stage unchanged, wrote the abstract and the two timing
+views, copied sign-off's SPEF and the constraints, made the power reports
+again, and ended ``VIEWS PASS`` (its tests: 8 passed). Its port lines::
+
+    setup at det_ (slow, SS), ps                          38   163.4     215.2   -47.3   -51.7 to +141.9  det_start
+    hold at det_ (fast, FF), ps                           38   114.6     154.5   -41.5    -43.4 to -31.7  det_samples[8]
+    clock to output, latest, at out_ (slow, SS), ps       74   431.9     467.4   -34.5    -35.9 to -33.1  out_status[2]
+    clock to output, earliest, at out_ (fast, FF), ps     74   225.2     227.7    -2.7      -3.5 to -1.4  out_status[2]
+
+The views are nominal, as in release 1.0 (no derates, uncertainty or port
+driver). The ``ring_in`` and ``ring_out`` arcs of the new views were not read.
+
 Power
 -----
 
