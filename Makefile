@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/pdn.tcl flow/layer_rc.
 PLACE_INPUTS     = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/clone_gates.tcl flow/clusters.tcl \
                    flow/hooks/post_global_place_skip_io.tcl flow/hooks/post_global_place.tcl \
                    flow/hooks/post_detail_place.tcl
-CTS_INPUTS       = $(STAMPS)/place flow/clusters.tcl flow/split_leaves.tcl flow/sram_clock.tcl flow/size_clock_tree.tcl \
+CTS_INPUTS       = $(STAMPS)/place flow/clusters.tcl flow/split_leaves.tcl flow/sram_clock.tcl flow/size_clock_tree.tcl flow/balance_clock_tree.tcl \
                    flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts flow/hooks/pre_global_route.tcl
 FINAL_INPUTS     = $(STAMPS)/route flow/eco.tcl

@@ -3,7 +3,8 @@ Design review
 
 The block plan was reviewed against the requirements before design work, and
 a second set of cases was found later by reading the plan against the
-requirements. Each row is a failing case that
+requirements. The revised *Clock tree* section of the specification was
+reviewed on its own for release 1.2. Each row is a failing case that
 held for the plan, with the fix now in the specification and the bench run
 (``+test=NAME`` of the testbench) or layout run that covers it.
 
@@ -168,3 +169,71 @@ Second review
      - Neighbouring values come from the accepted beats in adjacent cycles,
        whatever the length of their codeword.
      - ``edges``
+
+Clock tree review
+-----------------
+
+The *Clock tree* section was read against the requirements alone, and three
+cases were worked through it with the kit's Liberty tables and the
+section's own wire estimate: a leaf of 16 flip-flops over 20 um, the longest
+trunk branch from the west pin to the east SRAMs, and an SRAM write path at
+SS and FF. The gated leaf met its 20 ps with 0.9 ps to spare, and one BUFx2
+in front of a gate was confirmed at 18 to 24 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A gated branch has a head buffer as well as its gate, so in the
+       model of the longest branch a free leaf came 45 to 72 ps earlier than
+       the gated branches. The balancing step moved only gated branches and
+       SRAMs, which left the spread at 73 to 82 ps on the estimate.
+     - high
+     - The free registers of each leaf are a branch of the balancing step,
+       and the window is taken over every clock pin, registers and SRAMs.
+     - balancing log and tree figures of trial t3, run *Balanced clock
+       tree*; ``scripts/layout_figures.tcl`` at sign-off
+   * - Upsizing the slowest buffer on the way to a late pin could pick a
+       trunk BUFx12, which moves its neighbours as much, and five of nine
+       steps of the kit's size ladder are slower at a light load (BUFx3 to
+       BUFx4 adds 6.4 ps at SS).
+     - medium
+     - Only buffers below a gate, or a free leaf's own buffer, are upsized.
+       Up to three larger sizes are tried and one is kept only if the
+       branch's latest pin comes earlier. Early and late are defined by the
+       branch's earliest and latest pins.
+     - balancing log of trial t3 (buffers left as they were), run
+       *Balanced clock tree*
+   * - A register driving an SRAM input directly misses the SRAM's 50 ps
+       hold time at FF by 19 to 30 ps when the SRAM is clocked with the
+       registers, not the 30 ps of slack that the section gave.
+     - medium
+     - The section states the miss and that the tree stage's hold repair
+       covers those inputs. The SRAMs stay balanced so that one bound covers
+       every clock pin.
+     - SRAM input hold at FF after the tree's repair in trials t1 and t3,
+       and sign-off hold at FF on trial t1's routed layout, run *Balanced
+       clock tree*
+   * - The SRAM slack figures rest on a model with one typical corner but
+       were not marked as estimates.
+     - low
+     - The section marks them as estimates.
+     - specification, *Clock tree*
+   * - The kit gives 253 to 301 ps of insertion at SS and 149 to 174 ps at
+       FF for the longest branch, against the section's 400 and 250 ps.
+     - low
+     - The section gives about 330 and 190 ps, the means of release 1.1
+       after extraction, and says that the port budgets count from the
+       mean measured after the tree.
+     - insertion lines of ``scripts/layout_figures.tcl``
+   * - Sixteen flip-flops are 7.4 fF of clock pins and need 33 to 62 um of
+       wire within 20 um, so leaves need up to a BUFx12, not a BUFx6f.
+     - low
+     - The section gives 4 to 8 fF of pins, 30 to 60 um of wire and a BUFx2
+       to a BUFx12.
+     - buffer sizes of the tree stage (``flow/size_clock_tree.tcl``), run
+       *Balanced clock tree*

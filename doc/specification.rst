@@ -648,7 +648,7 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the west edge and reaches about 5,750 register and
-SRAM clock pins spread over the 178 x 89 um core, behind some 240 clock
+SRAM clock pins spread over the 178 x 89 um core, behind some 260 clock
 gates. ``clk_ring`` reaches 81 registers at the south edge and is not
 critical. The targets below follow from the block's size and the stage
 budget (see *Timing budgets*).
@@ -657,20 +657,43 @@ budget (see *Timing budgets*).
   extraction, against sign-off's 60 ps. The flow sees only SS and FF and
   estimates before routing, so it aims at 55 ps at SS on the trunk and sizes
   the buffers below the clock gates for 35 ps at SS. A gated leaf holds 8
-  scan flip-flops on average and 16 at most, about 5 to 10 fF of pins and
-  up to 20 um of wire. At SS, with a 30 ps edge at its input, a BUFx2 gives
-  a 35 ps edge into about 5 fF, a BUFx3 into 8 fF, a BUFx5 into 12 fF and a
-  BUFx6f into 15 fF, so every leaf is served by a BUFx2 to BUFx6f. A BUFx24
+  scan flip-flops on average and 16 at most, about 4 to 8 fF of clock pins
+  (0.46 fF each at SS). Sixteen pins within 20 um take 30 to 60 um of wire.
+  At SS, with a 30 ps edge at its input, a BUFx2 gives a 35 ps edge into
+  about 5 fF, a BUFx3 into 8 fF, a BUFx5 into 12 fF and a BUFx6f into
+  15 fF, so leaves take a BUFx2 to a BUFx12 with their wire. A BUFx24
   would drive a 10 fF leaf with a 17 ps edge, for six times the internal
   energy of a BUFx4 (5.9 against 1.0 fJ a cycle at TT), and its 2.3 fF of
   input loads the clock gate in front of it.
-- Insertion at SS about 400 ps and at FF about 250 ps. From the west pin to
-  the east SRAMs is about 180 um of trunk, four or five buffer levels
-  (about 45 ps each at SS with their wire), a clock gate and a leaf.
-- Skew within one gated branch at most 20 ps, and across all register pins
-  at most 80 ps at SS. Every picosecond between a launch and a capture
-  register comes out of the 800 ps stage, and hold repair pays for the rest.
+- Insertion at SS about 330 ps and at FF about 190 ps. From the west pin to
+  the east SRAMs is about 180 um of trunk, four or five BUFx12 levels
+  (40 to 45 ps each at SS with their wire), a clock gate (about 20 ps), a
+  head buffer (30 to 50 ps) and a leaf. The port budgets count from the
+  mean insertion measured once the tree is built, not from this figure.
+- Skew within one gated branch (the registers behind one clock gate) at
+  most 20 ps, and across all register and SRAM clock pins of ``clk_core``
+  at most 80 ps at SS after extraction. Every picosecond between a launch
+  and a capture register comes out of the 800 ps stage, and hold repair pays
+  for the rest. ``scripts/layout_figures.tcl`` judges both on the final
+  layout and names the pins that set the earliest and latest insertion.
 - Port registers within sign-off's window of 30 ps about the mean.
+
+The SRAMs are balanced with the registers rather than clocked ahead of
+them, so that one bound covers every clock pin. The SRAM model has a single
+typical corner, and its 50 ps setup and hold and 218 ps clock-to-output
+apply at SS and FF alike, so the SRAM figures here are estimates. Setup
+does not decide the choice. With the SRAMs 40 to 95 ps ahead of the
+registers at SS (release 1.1), the worst write path into an SRAM had 480 ps
+of setup slack at SS and the worst read path 636 ps, and clocking the SRAMs
+with the registers moves about 65 ps from the read paths to the write
+paths. Hold at the SRAM inputs costs buffers instead. A register that
+drives an SRAM input directly (about 40 ps from clock to output at FF)
+misses the 50 ps hold time at FF by 20 to 30 ps when both are clocked
+together, and the tree stage's hold repair then puts delay on that input.
+In the trial of this tree on release 1.1's placement (run record
+*Balanced clock tree*), the SRAM inputs had 13.8 ps of hold slack at FF
+after that repair (release 1.1: 18.6 ps), and the repair inserted 1,843
+hold buffers in the whole block (release 1.1: 1,872).
 
 The tree is built as follows (``flow/config.mk``, CTS):
 
@@ -678,28 +701,48 @@ The tree is built as follows (``flow/config.mk``, CTS):
   a gate whose registers spread wider than 30 um is cloned, one gate for
   each group of registers (split at the median of the longer side until
   every group fits), and each gate stands at the centre of its group
-  (``flow/clone_gates.tcl``). Below a gate there is then at most one leaf
-  level, so a gated branch differs from a free one by about the gate's own
-  delay.
+  (``flow/clone_gates.tcl``). Below a gate there are then a head buffer
+  and one leaf level, so a gated branch runs about 55 ps at SS (the gate and
+  the head) behind a free leaf on the same trunk buffer. The builder adds
+  trunk levels and delay buffers to even this out, and the balancing step
+  below corrects what remains.
 - The builder uses BUFx12 for the trunk and for the head of every gated
   net, with sink clusters of at most 16 flip-flops within 20 um. It stops
   dividing a sparse tree at 15 sinks whatever their spread, so a leaf wider
   than 20 um is split afterwards into sibling buffers driven from the same
   input (``flow/split_leaves.tcl``).
+- The SRAM clock pins leave the net before the build, so that the builder
+  does not give the SRAMs a macro tree of their own. Each SRAM then gets its
+  own BUFx12 beside its pins, driven from the branch of the nearest ungated
+  register leaf (``flow/sram_clock.tcl``).
 - Every buffer below a clock gate then gets the smallest size from BUFx2 to
   BUFx24 whose slew at its loads stays within 35 ps at SS on the placement
-  estimate (``flow/size_clock_tree.tcl``). These buffers were built as one
-  size, so they move together and the builder's balance largely holds. The
-  trunk above the gates keeps its BUFx12. Sized down with the rest in a
-  trial, it doubled the spread of insertion between the 1st and 99th
-  percentile of register pins at SS, from 41 to 83 ps.
-- The SRAMs are not on a macro tree of their own. Their clock pins leave the
-  net before the build, and each SRAM then gets its own BUFx12 beside its
-  pins, driven from the branch of the nearest ungated register leaf
-  (``flow/sram_clock.tcl``). The SRAMs are therefore clocked with the
-  ungated registers, about one gate delay ahead of the gated registers that
-  write them. That costs the write paths part of their stage, which they
-  can spare, and gives the SRAM data inputs hold margin.
+  estimate (``flow/size_clock_tree.tcl``). The trunk above the gates keeps
+  its BUFx12. Sizing for slew alone gives each branch a delay of its own. A
+  BUFx2 head that drives two or three leaf buffers takes about 50 ps, and a
+  BUFx6f leaf into 16 flip-flops about 30 ps. Release 1.1 stopped at this
+  step, and its spread at SS after extraction grew to 92.6 ps over the
+  register clock pins and to 141.5 ps with the SRAMs, against 89.1 ps in
+  release 1.0.
+- Every branch is then brought into a window of 50 ps about the median
+  insertion at SS on the placement estimate (``flow/balance_clock_tree.tcl``).
+  A branch is what one delay buffer can move: the registers behind one
+  clock gate, one SRAM, or the free registers of one leaf. A branch is early
+  when its earliest pin is below the window and late when its latest pin is
+  above it. An early branch gets a BUFx2 in front of its gate (or of its SRAM
+  buffer or free registers), 18 to 24 ps each, as long as its latest pin
+  stays inside the window. A late branch has the slowest buffer below its
+  gate on the path to its latest pin made larger. A branch whose own pins
+  spread over more than 12 ps gets the same treatment towards its latest
+  pin, among the buffers that do not also feed its earliest pin. Several
+  steps of the kit's size ladder are slower at a light load (BUFx3 to BUFx4,
+  BUFx6f to BUFx8), so up to three larger sizes are tried, and one is kept
+  only if the latest pin comes earlier with it. This repeats for up to
+  twelve rounds, with the estimate redone after each. The trunk is not
+  resized. The estimate read release 1.1's register spread 5% above
+  extraction (97.4 against 92.6 ps), so the window leaves about 30 ps of the
+  80 ps target for that difference and for routing, and the 12 ps within a
+  branch leaves 8 ps of its 20 ps target.
 - The tree's wire estimate is the clock nets' own figure from extraction
   (37 ohm/um and 0.17 fF/um over clock nets longer than 30 um, vias
   included), not a single layer's. The router takes clock nets on M4 to M7,

@@ -79,6 +79,11 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
                      -sink_clustering_size 16 -sink_clustering_max_diameter 20
 # Slew (ps) at SS, on the placement estimate, that the buffers below the gates are sized for
 export CLOCK_SLEW_TARGET = 35
+# Window (ps, SS, placement estimate) about the median register insertion that every gated branch and
+# SRAM is brought into
+export CLOCK_BALANCE_WINDOW = 50
+# Spread (ps, same terms) above which the late leaves of a gated branch are upsized
+export CLOCK_BRANCH_SKEW    = 12
 # The SDC is read again once the tree is built, so that the port budgets follow it; the hook repairs timing after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl

@@ -13,8 +13,8 @@ proc worst_load_slew {net_name} {
   return $worst
 }
 
-# Only the buffers below a clock gate are sized. They were built as one size, so they shift together
-# and the tree's balance holds, while the trunk above the gates keeps the builder's sizes.
+# Only the buffers below a clock gate are sized, and the trunk keeps the builder's sizes. Sized for
+# slew alone, each branch gets a delay of its own, so flow/balance_clock_tree.tcl evens them out after.
 proc below_gate {inst} {
   set driver [[[$inst findITerm A] getNet] getFirstOutput]
   if {$driver eq "NULL"} {

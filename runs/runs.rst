@@ -135,3 +135,33 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 53,033 (50.8%, 7,056.6 um2 of cells)
      - *Release 1.1: power recovery*
+   * - balanced tree t1 (gated branches and SRAMs), global route
+     - 0d2f011 with a first balancing step, from release 1.1's placement
+     - global route and repair
+     - +59.0
+     - 0
+     - +9.7
+     - 0
+     - not routed
+     - 53,010 (50.4%)
+     - *Balanced clock tree*
+   * - balanced tree t3, clock tree
+     - the balancing step as committed, from release 1.1's placement
+     - clock tree and repair
+     - +75.3
+     - 0
+     - +4.3
+     - not routed
+     - not routed
+     - 52,899 (50.4%)
+     - *Balanced clock tree*
+   * - balanced tree t3, global route
+     - as above
+     - global route and repair
+     - +52.5
+     - 0
+     - +11.4
+     - 0
+     - not routed
+     - 52,995 (50.4%)
+     - *Balanced clock tree*

@@ -97,29 +97,76 @@ set gated_share [expr { $flops ? 100.0 * $gated / $flops : 0 }]
 judge [expr { $gated_share >= 85.0 }] [format "flops behind clock gates %.1f%% (%d of %d, at least 85%%)" $gated_share $gated $flops]
 
 # CLOCK TREE
+# The spread of insertion over the clk_core register and SRAM clock pins and within each gated branch is
+# judged at SS, where the targets are set. Other clocks and corners are printed.
+proc gate_of {iterm} {
+  set source [clock_source [$iterm getNet]]
+  if { $source ne "gate" } {
+    return ""
+  }
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
 if { ![file exists $spef] } {
   error "layout_figures: $spef is missing"
 }
 read_spef $spef
 set_propagated_clock [all_clocks]
+set judged [expr { $::env(CORNERS) eq "slow" }]
 foreach clock {clk_core clk_ring} {
   set arrivals {}
+  array unset branch
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
+    if { $arrival eq "" } {
+      judge 0 "$clock: no arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+    set gate [gate_of [sta::sta_to_db_pin $pin]]
+    if { $gate ne "" } {
+      lappend branch($gate) $arrival
     }
   }
   if { ![llength $arrivals] } {
     judge 0 "$clock: no register clock arrivals"
     continue
   }
-  set arrivals [lsort -real $arrivals]
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  judge 1 [format "%s at %s: insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps over %d register clock pins" \
-    $clock $::env(CORNERS) [lindex $arrivals 0] [lindex $arrivals end] $mean \
-    [expr { [lindex $arrivals end] - [lindex $arrivals 0] }] [llength $arrivals]]
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set mean [expr { [tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals] }]
+  set line [format "%s at %s: insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps over %d register and SRAM clock pins" \
+    $clock $::env(CORNERS) $earliest $latest $mean [expr { $latest - $earliest }] [llength $arrivals]]
+  set worst 0.0
+  set worst_gate ""
+  foreach gate [array names branch] {
+    set values [lsort -real $branch($gate)]
+    set spread [expr { [lindex $values end] - [lindex $values 0] }]
+    if { $spread > $worst } {
+      set worst $spread
+      set worst_gate $gate
+    }
+  }
+  set branch_line [format "%s at %s: worst spread within a gated branch %.1f ps (%s, %d branches)" \
+    $clock $::env(CORNERS) $worst $worst_gate [array size branch]]
+  if { $judged && $clock eq "clk_core" } {
+    judge [expr { $latest - $earliest <= 80.0 }] "$line (at most 80 ps)"
+    judge [expr { [array size branch] > 0 && $worst <= 20.0 }] "$branch_line (at most 20 ps)"
+  } else {
+    puts "info  $line"
+    puts "info  $branch_line"
+  }
+  puts [format "      earliest %.1f ps at %s" $earliest $earliest_pin]
+  puts [format "      latest %.1f ps at %s" $latest $latest_pin]
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

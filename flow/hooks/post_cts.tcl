@@ -1,6 +1,7 @@
 source $::env(PPP_FLOW)/split_leaves.tcl
 source $::env(PPP_FLOW)/sram_clock.tcl
 source $::env(PPP_FLOW)/size_clock_tree.tcl
+source $::env(PPP_FLOW)/balance_clock_tree.tcl
 
 # The port budgets count from the mean clock arrival, which is known only now.
 set ::clock_tree_built 1
