@@ -165,3 +165,14 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - not routed
      - 52,995 (50.4%)
      - *Balanced clock tree*
+   * - via-in-pin on M2, global route
+     - 0d2f011 with ``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` at
+       M2, from release 1.1's tree
+     - global route and repair (window trials to two routing passes)
+     - +66.1
+     - 0
+     - +13.3 (FF)
+     - 0
+     - not routed
+     - 53,033 (50.5%)
+     - *Via-in-pin on M2 against the end-of-line keep-outs*
