@@ -196,7 +196,8 @@ in front of a gate was confirmed at 18 to 24 ps.
      - The free registers of each leaf are a branch of the balancing step,
        and the window is taken over every clock pin, registers and SRAMs.
      - balancing log and tree figures of trial t3, run *Balanced clock
-       tree*; ``scripts/layout_figures.tcl`` at sign-off
+       tree*; ``scripts/layout_figures.tcl`` on trial t3's final layout
+       (53.4 ps over every register and SRAM clock pin at SS)
    * - Upsizing the slowest buffer on the way to a late pin could pick a
        trunk BUFx12, which moves its neighbours as much, and five of nine
        steps of the kit's size ladder are slower at a light load (BUFx3 to
@@ -215,9 +216,9 @@ in front of a gate was confirmed at 18 to 24 ps.
      - The section states the miss and that the tree stage's hold repair
        covers those inputs. The SRAMs stay balanced so that one bound covers
        every clock pin.
-     - SRAM input hold at FF after the tree's repair in trials t1 and t3,
-       and sign-off hold at FF on trial t1's routed layout, run *Balanced
-       clock tree*
+     - SRAM input hold at FF after the tree's repair in trials t1 and t3
+       (13.8 ps), and sign-off hold at FF on trial t3's routed layout
+       (+11.6 ps over the block), run *Balanced clock tree*
    * - The SRAM slack figures rest on a model with one typical corner but
        were not marked as estimates.
      - low

@@ -209,3 +209,114 @@ same trace as above.
 Setup is 13.6 ps lower than on release 1.1's tree, which drew some of its
 margin from skew that happened to help the critical paths. The worst path
 ends at the ``u_regfile.u_pending_gate`` clone's enable, as it did before.
+
+Trial t3 to sign-off
+--------------------
+
+Trial t3 was then routed, taken through the flow's ECO stage, final report
+and GDS, and given to the whole sign-off run, all at 8 threads on cores 0
+to 7. Beside it ran two 2-thread window trials of detailed routing until
+10:15 (cores 8 to 11), then a ``make ci`` in a clean clone (4 threads,
+cores 8 to 11, passed), and single-thread analysis on cores 12 to 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - detailed route
+     - 3 h 06 min (pin access and six passes; release 1.1 2 h 57 min)
+     - markers after each pass 19,048, 4,110, 3,365, 251, 19, 0 (release
+       1.1: 18,525, 4,077, 3,478, 195, 7, 0); passes of 41, 70, 44, 20, 4
+       and 1 min
+   * - ECO, final report, GDS
+     - 5 min
+     - ``before slew misses 0, capacitance misses 0, worst func setup 42.6
+       ps, worst hold 11.6 ps``; no swap
+   * - sign-off (``signoff run signoff/lancetfish_ppp.toml -D variant=t3``)
+     - 22 min
+     - ``SIGNOFF PASS lancetfish_ppp: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+
+``scripts/layout_figures.tcl`` on the final layout::
+
+    pass  clk_core at slow: insertion 309.1 to 362.5 ps, mean 335.8 ps, spread 53.4 ps over 5752 register and SRAM clock pins (at most 80 ps)
+    pass  clk_core at slow: worst spread within a gated branch 13.5 ps (u_front.u_whitening.u_mid_gate.u_icg_clone4, 259 branches) (at most 20 ps)
+          earliest 309.1 ps at u_back.u_delay.g_group[0].valid_q[4]$_DFF_P_/CLK
+          latest 362.5 ps at u_rank.u_crossbar.slot_metric[300]$_DFF_P_/CLK
+    info  clk_core at fast: insertion 180.7 to 208.4 ps, mean 194.7 ps, spread 27.7 ps over 5752 register and SRAM clock pins
+    info  clk_core at fast: worst spread within a gated branch 9.5 ps (u_back.u_residual.u_gate_87.u_icg, 259 branches)
+
+The spread after extraction is 53.4 ps, 5.3 ps above the tree's estimate
+and 3.7 ps below the global route's, so the window's 30 ps of reserve held
+with room. The earliest register sits behind a clone of the gate whose
+branch was the latest in release 1.1. The SRAM clock pins arrive at 310.4
+to 319.5 ps, inside the registers' range.
+
+The check's test (``tests/test_layout_figures.py``, late leaf) turns one
+leaf buffer of a gated branch into the kit's HB4xp67 delay cell. On trial
+t3's layout the check then fails both judged lines::
+
+    FAIL  clk_core at slow: insertion 309.1 to 452.7 ps, mean 336.0 ps, spread 143.6 ps over 5752 register and SRAM clock pins (at most 80 ps)
+    FAIL  clk_core at slow: worst spread within a gated branch 120.4 ps (u_front.u_correlators.u_window_gate.u_icg_clone2, 259 branches) (at most 20 ps)
+
+Sign-off and power of trial t3 against release 1.1's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Trial t3
+   * - ``func`` setup at SS, hold at FF (sign-off)
+     - +54.3 ps, +11.8 ps
+     - +43.7 ps, +11.6 ps
+   * - ``shift`` setup at SS
+     - +241.8 ps
+     - +239.8 ps
+   * - clock skew (sign-off's ``clock_skew_ns``, registers at SS)
+     - 87.4 ps, ``u_back.u_delay.g_group[9].g_skip.skip_q[72]`` to
+       ``u_back.u_delay.g_group[0].start_q[5]``
+     - 49.8 ps, ``u_front.u_framing.in_samples[19]`` to
+       ``u_rank.u_crossbar.slot_metric[300]``
+   * - port skew, clock slew at TT
+     - 26.4 ps, 36.5 ps
+     - 25.2 ps, 37.0 ps
+   * - static IR drop, VDD and VSS
+     - 0.77%, 0.61%
+     - 0.77%, 0.61%
+   * - standard-cell power over the whole run (sign-off's goal, at most
+       24.286 mW)
+     - 20.463 mW
+     - 20.503 mW
+   * - workload standard cells (``scripts/power.py``, TT): sequential,
+       logic, clock tree
+     - 29.026 mW: 9.720, 13.340, 5.966
+     - 29.072 mW: 9.716, 13.333, 6.023
+   * - idle, inner zone
+     - 1.935 mW (6.7%), 18.424 mW (63.5%)
+     - 1.968 mW (6.8%), 18.464 mW (63.5%)
+   * - cells, utilization, SLVT, gated flops
+     - 53,033, 50.8%, 17.1%, 98.4%
+     - 52,995, 50.8%, 17.1%, 98.4%
+   * - hold buffers (tree and global route)
+     - 1,990
+     - 1,933
+
+Sign-off's clock skew is taken over the register clock pins at SS with its
+own extraction, and its earliest pin is now a port register, which sits
+25.2 ps ahead of the mean inside the port window. Setup lost 10.6 ps, about
+what global route showed: release 1.1's skew had happened to favour the
+worst paths into the ``u_regfile.u_pending_gate`` clones' enables. Power
+rose 0.05 mW (0.2%), against the 3% allowed.
+
+The run was a trial on release 1.1's placement and not the release: it ran
+stage by stage from copied databases, not as one ``make signoff`` from an
+empty build folder, and the own checks other than
+``scripts/layout_figures.tcl``, the power script and the check's test
+(shift timing, scan flush, four-state reset) were not run on it.
+
+.. figure:: images/balanced_clock_tree_t3.png
+
+   Trial t3 after the ECO stage, from ``flow/save_image.tcl``.

@@ -176,3 +176,13 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - not routed
      - 53,033 (50.5%)
      - *Via-in-pin on M2 against the end-of-line keep-outs*
+   * - balanced tree t3, sign-off
+     - the balancing step as committed, from release 1.1's placement
+     - GDS after the ECO (no swap), whole sign-off (PASS)
+     - +43.7 (extracted)
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 (drc check)
+     - 52,995 (50.8%, 7,053.2 um2 of cells)
+     - *Balanced clock tree*
