@@ -74,7 +74,7 @@ The detected bit enters the arithmetic as ``x = 2a - 1`` (+1 or -1), and as
 Residual
 ~~~~~~~~
 
-.. code-block:: none
+::
 
    yhat[k] = g0 x[k] + g1 x[k-1] + g2 x[k-2] + g3 x[k-3] + g4 x[k-4]
    r[k]    = sat7(y[k] - yhat[k])
@@ -86,7 +86,7 @@ reached with full-scale samples.
 Whitening
 ~~~~~~~~~
 
-.. code-block:: none
+::
 
    w[k] = sat8(floor((f0 r[k] + f1 r[k-1] + f2 r[k-2]) / 16))
 
@@ -97,7 +97,7 @@ Both limits are reachable. The floor is an arithmetic shift right by 4.
 Matched filter
 ~~~~~~~~~~~~~~
 
-.. code-block:: none
+::
 
    z[k] = floor((h0 w[k] + h1 w[k+1] + ... + h6 w[k+6]) / 64)
 
@@ -182,7 +182,7 @@ Correlators
 
 For each enabled event ``e`` and each position ``k`` of a codeword:
 
-.. code-block:: none
+::
 
    s     = -x[k]
    valid = (k + L - 1 <= 255) and x[k+i] = -s p[i] for every i with p[i] != 0
@@ -203,13 +203,13 @@ The parity polynomial is ``g(x) = x^4 + x + 1``, and ``alpha`` is ``x`` modulo
 ``g``. Bit ``n`` of a 4-bit syndrome is the coefficient of ``x^n``. Codeword
 bit ``k`` is the coefficient of ``x^(255-k)``, so the block syndrome is
 
-.. code-block:: none
+::
 
    S = sum over k of a[k] alpha^(255-k)     (modulo g, over GF(2))
 
 A candidate's syndrome is the syndrome of its flipped bits:
 
-.. code-block:: none
+::
 
    syn(e, k) = sum over i with p[i] != 0 of alpha^(255-k-i) = alpha^u c[e],  u = (255 - k) mod 15
 
@@ -250,7 +250,7 @@ Output residuals
 The output residual of every position is the residual of the corrected
 stream:
 
-.. code-block:: none
+::
 
    r_out[k] = sat7(y[k] - (g0 xc[k] + g1 xc[k-1] + ... + g4 xc[k-4]))
 
