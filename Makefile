@@ -105,7 +105,7 @@ check-floorplan: place
 # which needs the placed database
 model-test: place
 	python3 -m pytest -q tests/test_model.py tests/test_power.py tests/test_check_floorplan.py \
-	  tests/test_timing_triage.py
+	  tests/test_timing_triage.py tests/test_liberty_arcs.py
 
 ci: bench mutants coverage place check-floorplan early model-test
 
@@ -139,6 +139,14 @@ hold-by-corner:
 	  HOLD_CELLS='$(HOLD_CELLS)' \
 	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/hold_$(STAGE)_$(CORNER_NAME).txt \
 	  RUN_LOG_NAME_STEM=hold_$(STAGE)_$(CORNER_NAME)
+
+# Where the hold buffers of a saved stage sit, and the scan pairs with one by clock arrival, at one
+# corner: make hold-paths STAGE=4_cts CORNER_NAME=fast (SPEF_FILE=... for extracted wires)
+hold-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_paths.tcl STAGE_DB=$(STAGE) CORNERS=$(CORNER_NAME) \
+	  SPEF_FILE='$(SPEF_FILE)' \
+	  REPORT_FILE=$(WORK_HOME)/reports/asap7/lancetfish_ppp/$(FLOW_VARIANT)/hold_paths_$(STAGE)_$(CORNER_NAME).txt \
+	  RUN_LOG_NAME_STEM=hold_paths_$(STAGE)_$(CORNER_NAME)
 
 # OWN LAYOUT CHECKS
 # Each runs on the final database in a session of one corner.
