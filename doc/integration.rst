@@ -32,7 +32,7 @@ block's registers, through a reference register chosen at each corner, and a
 tool that reads the constraints without that command must supply the same
 reference.
 
-Figures from a layout come from the run *Release 1.1: power recovery*, its
+Figures from a layout come from the run *Release 1.2: balanced clock tree*, its
 sign-off run and its hand-off views, and are collected under *Run figures* at the end. That
 run is signed off.
 
@@ -228,8 +228,8 @@ hold slack at FF beyond it for the SoC's flat timing. The SoC may spend those
 5 ps (its own slew at the clock pins, its extraction at the boundary) without
 touching the block. A hold path inside the block that flat timing takes below
 zero needs a fix in the flat netlist. In the release run the worst hold path
-at FF has 11.8 ps, on a scan input between two neighbouring flops of one
-correlator.
+at FF has 11.6 ps, on the scan input of a ranking beat flop driven by its
+neighbour in the chain, a crossbar slot-metric flop.
 
 The Liberty views are nominal. ``write_timing_model`` leaves out the 5%
 early and late derates and the clock uncertainty of the block's constraints,
@@ -240,7 +240,7 @@ at the clock pin, against the fast view's 110.9 ps; the uncertainty added
 8 ps and the derates 22 ps. The top must therefore apply its own uncertainty
 and derates to the paths through the block's ports, and keep the port
 budgets, which sign-off checked with all three: a top timed on the views
-alone reads the ports about 40 to 47 ps better than sign-off at SS setup
+alone reads the ports about 39 to 44 ps better than sign-off at SS setup
 and FF hold (see *Run figures*).
 
 Resets
@@ -320,11 +320,9 @@ clock-to-output and hold figures from the views are under *Run figures*.
 Setup has almost all of the 10 ns period to spare. Hold is met as long as the
 second instance's ``clk_ring`` pin sees the edge no later than the
 difference between the first instance's least clock-to-output and the second
-instance's hold requirement, at FF: 168.9 - 59.8 = 109.1 ps after the first
-instance's pin in release 1.0's views, before the top's uncertainty and
-derates. Release 1.1's views were not read for these two figures, and the
-``clk_ring`` tree below its gates was sized down, so the top must read them
-again from the release 1.1 views.
+instance's hold requirement, at FF: 147.6 - 27.8 = 119.8 ps after the first
+instance's pin in release 1.2's views, before the top's uncertainty and
+derates (release 1.0's views gave 168.9 - 59.8 = 109.1 ps).
 
 Scan
 ----
@@ -425,7 +423,7 @@ The block is signed off: the release run ends ``SIGNOFF PASS`` and its
 Run figures
 -----------
 
-From the run *Release 1.1: power recovery*, its sign-off run and its
+From the run *Release 1.2: balanced clock tree*, its sign-off run and its
 hand-off views. Clock
 insertion is for the rising edge. The Liberty arcs count from the block's
 clock pin, with no driver. The sign-off
@@ -442,20 +440,20 @@ sign-off timing reports by ``scripts/check_views.py``.
      - Sign-off arrival min, mean, max (ps)
    * - ``clk_core``
      - SS
-     - 181.6, 321.2
-     - 260.8, 303.1, 348.2
+     - 244.5, 307.8
+     - 287.9, 313.1, 337.7
    * - ``clk_core``
      - FF
-     - 117.6, 189.2
-     - 153.9, 176.4, 197.3
+     - 153.3, 185.4
+     - 169.4, 182.0, 195.0
    * - ``clk_ring``
      - SS
-     - 118.3, 161.4
-     - 149.5, 156.4, 186.5
+     - 118.3, 162.2
+     - 149.8, 156.7, 187.5
    * - ``clk_ring``
      - FF
-     - 72.1, 93.1
-     - 84.3, 87.6, 102.1
+     - 72.1, 93.8
+     - 84.3, 87.8, 102.7
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +462,13 @@ sign-off timing reports by ``scripts/check_views.py``.
      - Value
      - Source
    * - ``clk_core`` driver delay at the pin, SS
-     - 52.8 ps
+     - 47.5 ps
      - sign-off worst setup path's launch clock path
    * - ``func`` setup, worst at SS
-     - +54.3 ps, a correlator's rank beat to a crossbar bin's valid flag
+     - +43.7 ps, a correlator's rank beat to a crossbar bin's valid flag
      - sign-off
    * - hold, worst at FF, SS
-     - +11.8 ps (a correlator flop's scan input), +30.3 ps
+     - +11.6 ps (a ranking beat flop's scan input), +33.2 ps
      - sign-off
    * - static IR drop, block's share
      - VDD 0.77% (5.36 mV), VSS 0.61% (4.26 mV), both worst at the outer
@@ -482,20 +480,21 @@ sign-off timing reports by ``scripts/check_views.py``.
        for each), 20.5 mW in the standard cells
      - sign-off
    * - standard-cell power, workload, idle, inner zone, TT
-     - 29.03, 1.94, 18.42 mW (the full-load window of each run, which is
+     - 29.07, 1.97, 18.46 mW (the full-load window of each run, which is
        why full load reads more than sign-off's whole-run average)
      - ``scripts/power.py``, reports in the hand-off
    * - Liberty against sign-off at the ports (median)
-     - ``det_`` setup at SS -47.3 ps, ``det_`` hold at FF -41.5 ps,
-       ``out_`` latest at SS -34.5 ps, ``out_`` earliest at FF -2.7 ps
+     - ``det_`` setup at SS -43.6 ps, ``det_`` hold at FF -43.6 ps,
+       ``out_`` latest at SS -38.8 ps, ``out_`` earliest at FF -4.6 ps
      - ``scripts/check_views.py``
    * - ``ring_out`` clock-to-output at 10 fF
-     - at most 316.3 ps (slow view), at least 168.9 ps (fast view)
-     - release 1.0's Liberty views, not read again for release 1.1
+     - at most 291.1 ps (slow view), at least 147.6 ps (fast view);
+       release 1.0: 316.3 and 168.9 ps
+     - Liberty views, ``scripts/liberty_arcs.py``
    * - ``ring_in`` setup, hold
-     - setup at most -23.2 ps (slow view), hold at most 81.0 ps (slow view)
-       and 59.8 ps (fast view)
-     - release 1.0's Liberty views, not read again for release 1.1
+     - setup at most 74.8 ps (slow view), hold at most 30.6 ps (slow view)
+       and 27.8 ps (fast view); release 1.0: -23.2, 81.0 and 59.8 ps
+     - Liberty views, ``scripts/liberty_arcs.py``
    * - DRC windows checked
      - 38 of 190
      - sign-off

@@ -186,3 +186,14 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 52,995 (50.8%, 7,053.2 um2 of cells)
      - *Balanced clock tree*
+   * - release 1.2, sign-off
+     - 58559a3
+     - GDS after the ECO (no swap), whole sign-off (PASS), ``--release``,
+       views
+     - +43.7 (extracted)
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 (drc check)
+     - 52,995 (50.8%, 7,053.2 um2 of cells)
+     - *Release 1.2: balanced clock tree*
