@@ -107,8 +107,8 @@ First review
    * - Flat SoC timing reads hold 4 to 6 ps worse than the block alone.
      - low
      - The block keeps 5 ps of hold in hand.
-     - hold repair margin of 15 ps in the flow; sign-off hold +8.5 ps at FF,
-       run *First full pass to GDS*
+     - hold repair margin of 15 ps in the flow; sign-off's hold bar, slack
+       at least 5 ps at FF
 
 Second review
 -------------

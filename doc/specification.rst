@@ -654,7 +654,7 @@ critical. The targets below follow from the block's size and the stage
 budget (see *Timing budgets*).
 
 - Clock slew at every register clock pin at most 50 ps at TT after
-  extraction, against sign-off's 60 ps. The flow sees only SS and FF and
+  extraction, which sign-off judges. The flow sees only SS and FF and
   estimates before routing, so it aims at 55 ps at SS on the trunk and sizes
   the buffers below the clock gates for 35 ps at SS. A gated leaf holds 8
   scan flip-flops on average and 16 at most, about 4 to 8 fF of clock pins

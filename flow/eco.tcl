@@ -133,8 +133,8 @@ if { $slew > 0 } {
   say [format "slew: %d drivers to SLVT, %d misses left" [dict size $slew_drivers] [sta::max_slew_violation_count]]
 }
 
-# CLOCK SLEW: sign-off holds every clock pin to 60 ps at the typical corner. The slow corner,
-# which is slower, stands in for it here: the driver of each clock net with a register pin over
+# CLOCK SLEW: sign-off holds every clock pin to 50 ps at the typical corner. The slow corner,
+# whose edges are slower, stands in for it here: the driver of each clock net with a register pin over
 # 60 ps at SS goes to its SLVT twin.
 set clock_slew_limit 60.0
 set clock_drivers [dict create]

@@ -61,6 +61,7 @@ macro_mw.fakeregfile_64x64 = 2.0
 
 [limits]
 ir_drop_pct = 1                    # the block's share of the 2% per rail; the SoC grid takes the rest
+clock_slew_ps = 50                 # specification, Clock tree: every register clock pin at TT after extraction
 
 [routing]
 top_layer = "M7"
@@ -84,3 +85,9 @@ max = 88
 [[goal]]
 figure = "die_area_um2"
 max = 17016
+
+# HOLD MARGIN
+# Specification, Timing budgets: the block keeps 5 ps of hold slack in hand for the SoC's flat timing.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
