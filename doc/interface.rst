@@ -201,11 +201,16 @@ active copy included, and sets ``APPLY`` to idle, so the coefficients must be
 written and applied again after every core reset. After the pin rises, the
 ``det_`` ports sampled at edges 1 to 4 are ignored and the beat sampled at
 edge 5 is the first that can be accepted. A codeword start among the ignored
-beats starts nothing and is not counted.
+beats starts nothing and is not counted. A read or write frame that is not
+busy is answered "core in reset" when ``rst_core_n`` was low at the
+``clk_ring`` edge before the one that samples its byte 3.
 
 ``rst_ring_n`` must stay low for at least 8 ``clk_ring`` cycles. The node
 forwards normally at edges 1 to 4 after the pin falls, and from edge 5 on
-``ring_out_valid`` and ``ring_out_data`` are 0. After the pin rises the node
+``ring_out_valid`` and ``ring_out_data`` are 0. The node's request rises at
+the edge after a frame's byte 4 is sampled, so a frame whose byte 4 is
+sampled at edge 4 or later starts nothing, and an accepted one whose byte 4
+is sampled at edge 3 or earlier is performed and its result lost. After the pin rises the node
 ignores ``ring_in`` until it samples ``ring_in_valid`` low at an edge after
 its own reset has ended, which is edge 5 (or 6). The ring master must
 therefore keep ``ring_in_valid`` low for 6 ``clk_ring`` cycles after the
@@ -360,6 +365,12 @@ the data. With two nodes on the ring, hop count 0 addresses the first node
 after the ring master and 1 the second, and the frame comes back to the
 master with its hop count decreased by 2.
 
+At the rated clocks, and unless a core reset meets the access, a frame to
+the same node whose byte 3 comes six or more ``clk_ring`` cycles after the
+byte 4 of an access frame (a six-byte frame and one idle cycle) is never
+busy, and one that comes five or fewer cycles after it (a five-byte frame
+and one idle cycle) is always busy.
+
 How much of a frame the addressed node acts on depends on its length:
 
 .. list-table::
@@ -423,9 +434,10 @@ Where requests meet
      - frame status accepted (busy while a request crosses), and a result
        captured before the reset is returned
    * - Request not yet performed when a core reset acts (or raised while the
-       core is in reset but before the ring side sees it), and still high
-       when the reset ends
-     - result "error", no access
+       core is in reset but before the ring side sees it, and reaching the
+       core before its reset ends), and still high when the reset ends
+     - result "error", no access. A request that first reaches the core
+       after the reset has ended is performed
    * - Core reset while an acknowledged response has not yet been captured
      - the responder holds acknowledge and response until the request drops,
        so the node captures the whole word and returns the result of the

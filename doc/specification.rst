@@ -322,6 +322,7 @@ Status
    * - 7
      - ``dropped``
      - at least one beat was dropped since the previous codeword started
+       (for the first codeword after a core reset, since the reset)
 
 Latency and pipeline
 --------------------
@@ -655,9 +656,10 @@ budget (see *Timing budgets*).
 
 - Clock slew at every register clock pin at most 50 ps at TT after
   extraction, which sign-off judges. The flow sees only SS and FF and
-  estimates before routing, so it aims at 55 ps at SS on the trunk and sizes
-  the buffers below the clock gates for 35 ps at SS. A gated leaf holds 8
-  scan flip-flops on average and 16 at most, about 4 to 8 fF of clock pins
+  estimates before routing. The trunk keeps the tree builder's BUFx12 with
+  no slew target of its own, and the buffers below the clock gates are
+  sized for 35 ps at SS. A gated leaf holds 8 scan flip-flops on average
+  and 16 at most, about 4 to 8 fF of clock pins
   (0.46 fF each at SS). Sixteen pins within 20 um take 30 to 60 um of wire.
   At SS, with a 30 ps edge at its input, a BUFx2 gives a 35 ps edge into
   about 5 fF, a BUFx3 into 8 fF, a BUFx5 into 12 fF and a BUFx6f into
