@@ -156,10 +156,11 @@ shift-timing:
 	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=slow
 	$(MAKE) --no-print-directory shift-timing-corner CORNER_NAME=fast
 
-# RESULTS_DIR may name another folder, for the check's own test.
+# RESULTS_DIR may name another folder, for the check's own test, whose log then gets a name of its
+# own so that it never replaces the check's log of the real layout.
 shift-timing-corner:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_timing.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
-	  RUN_LOG_NAME_STEM=shift_timing_$(CORNER_NAME) $(if $(RESULTS_DIR),RESULTS_DIR=$(RESULTS_DIR))
+	  RUN_LOG_NAME_STEM=shift_timing_$(CORNER_NAME)$(if $(RESULTS_DIR),_test RESULTS_DIR=$(RESULTS_DIR))
 
 # Utilization, clock gating and SLVT shares, and the clock insertion and skew at the registers
 layout-figures:
@@ -168,7 +169,7 @@ layout-figures:
 
 layout-figures-corner:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl STAGE_DB=6_final CORNERS=$(CORNER_NAME) \
-	  RUN_LOG_NAME_STEM=layout_figures_$(CORNER_NAME) $(if $(RESULTS_DIR),RESULTS_DIR=$(RESULTS_DIR))
+	  RUN_LOG_NAME_STEM=layout_figures_$(CORNER_NAME)$(if $(RESULTS_DIR),_test RESULTS_DIR=$(RESULTS_DIR))
 
 # SIGN-OFF
 # Every result from the committed files to GDS, the whole sign-off run, then the project's own checks.
