@@ -197,3 +197,13 @@ and the SRAMs, and utilization is cells and SRAMs over the core area.
      - 0 (drc check)
      - 52,995 (50.8%, 7,053.2 um2 of cells)
      - *Release 1.2: balanced clock tree*
+   * - release 1.2 under the clock-slew and hold bars, sign-off
+     - d5e3bf9
+     - GDS after the ECO (no swap), whole sign-off (PASS), ``--release``
+     - +43.7 (extracted)
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 (drc check)
+     - 52,995 (50.8%, 7,053.2 um2 of cells)
+     - *Release 1.2 under the clock-slew and hold bars*
